@@ -41,9 +41,9 @@ klayout -n sg13g2 -zz -r "$scripts/sealring.py" \
   -rd width="$die" -rd height="$die" \
   -rd input="$build/final_merged.gds" -rd output="$build/final_sealed.gds"
 
-# Metal fill
-# Only the metal layers are filled here, because the kit's Activ and poly fill
-# runs for tens of minutes and needs over 10 GB on a die of this size.
-klayout -n sg13g2 -zz -r "$scripts/filler.py" \
-  -rd output_file="$build/final.gds" -rd no_activ \
-  "$build/final_sealed.gds"
+# Fill
+# Our own fill replaces the kit's filler.py, whose Activ and GatPoly step runs
+# for tens of minutes on this die and whose metal fill leaves Metal2 under 35%.
+# TopMetal1 and TopMetal2 stay above 40% without fill, so they get none.
+klayout -zz -r "$(dirname "$0")/fill.py" \
+  -rd input_file="$build/final_sealed.gds" -rd output_file="$build/final.gds"
