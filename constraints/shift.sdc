@@ -40,8 +40,7 @@ set_load 10.0 [all_outputs]
 # Each scan pin is driven and strobed once per shift cycle of the group whose
 # chain it serves, 2 ns from that group's edge on either side: chain k runs from
 # afe0_d[k] or afe1_d[k-8] to vout0_d[k] or vout1_d[k-8] on group k/4. The other
-# pins follow the group of the registers behind them, and scan_en, which reaches
-# every group, the test clock itself.
+# pins follow the group of the registers behind them.
 proc tester_pins {clock inputs outputs} {
   set_input_delay -clock $clock -max 2.0 [get_ports $inputs]
   set_input_delay -clock $clock -min 0.0 [get_ports $inputs]
@@ -54,8 +53,14 @@ tester_pins clk_shift1 {afe0_d[4] afe0_d[5] afe0_d[6] afe0_d[7] afe0_d[8] afe0_d
 tester_pins clk_shift2 {afe1_d[0] afe1_d[1] afe1_d[2] afe1_d[3] afe1_d[8] afe1_d[9] sdram_dq[*] spi_sclk spi_cs_n spi_mosi} \
   {vout1_d[0] vout1_d[1] vout1_d[2] vout1_d[3] sdram_dq[*] sdram_dqm[*] sdram_cke sdram_a[*] sdram_ba[*] sdram_cs_n sdram_ras_n sdram_cas_n sdram_we_n spi_miso}
 tester_pins clk_shift3 {afe1_d[4] afe1_d[5] afe1_d[6] afe1_d[7]} {vout1_d[4] vout1_d[5] vout1_d[6] vout1_d[7]}
-set_input_delay -clock clk_core -max 2.0 [get_ports scan_en]
-set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
+
+# Scan enable
+# scan_en reaches every group and is timed against the test clock itself. The
+# tester drives it 4 to 6 ns after the test clock's edge, so that its hold at
+# the latest flops of the fast corner and its setup at the earliest clock gates
+# of the slow corner both fit into the one test clock period.
+set_input_delay -clock clk_core -max 6.0 [get_ports scan_en]
+set_input_delay -clock clk_core -min 4.0 [get_ports scan_en]
 
 # Reset
 # In test mode rst_n drives the register resets directly and only changes while

@@ -55,7 +55,8 @@ Drive ``test_mode`` and ``scan_en`` high and a 100 MHz test clock on
 each at 25 MHz. Chain ``k`` shifts in on ``afe0_d[k]`` (``afe1_d[k-8]`` for
 ``k >= 8``) and out on ``vout0_d[k]`` (``vout1_d[k-8]``). Chains 4g to 4g+3
 belong to group ``g``, and the tester drives and strobes each chain's pins
-within 2 ns of its group's edge. Capture is one test clock cycle with
+within 2 ns of its group's edge. ``scan_en`` changes 4 to 6 ns after a test
+clock edge. Capture is one test clock cycle with
 ``scan_en`` low, in the same group order. ``rst_n`` drives every register reset
 directly in test mode and must stay high while shifting.
 

@@ -75,5 +75,7 @@ captures on the next rising edge. ``rst_n`` and the test pins are static in
 functional use.
 
 In scan test ``clk_core`` carries a 100 MHz test clock, and the scan inputs
-and outputs are driven and strobed within 2 ns of their group's shift edge
-(``constraints/shift.sdc``).
+and outputs are driven and strobed within 2 ns of their group's shift edge.
+``scan_en`` reaches every group, so the tester drives it 4 to 6 ns after the
+test clock's rising edge at the pin, which keeps it clear of both the latest
+flip-flops' hold and the earliest clock gates' setup (``constraints/shift.sdc``).

@@ -616,8 +616,9 @@ In test mode the group gates pulse in the order 0, 1, 2, 3, so group ``g`` sees
 a 25 MHz clock ``g`` quarter periods after group 0. Capture uses the same order
 as shift, so a path from group ``g`` to group ``g+1`` captures one quarter
 period after launch and every path between groups is timed in the shift mode
-with ``scan_en`` left free. Flip-flops of the clock divider and of the test
-clock counter are not scanned. In test mode the synchronized resets follow
+with ``scan_en`` left free. The tester changes ``scan_en`` 4 to 6 ns after a
+test clock edge, because it reaches every group within one test clock period.
+Flip-flops of the clock divider and of the test clock counter are not scanned. In test mode the synchronized resets follow
 ``rst_n`` directly.
 
 Scan

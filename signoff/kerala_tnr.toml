@@ -2,6 +2,9 @@
 include = "signoff/kerala_tnr.limits.toml"
 design = "design.json"
 
+# The decks take over an hour and a half on this die
+patience = 3
+
 [files]
 synth = "build/kerala_tnr/1_synth.v"
 odb = "build/kerala_tnr/final.odb"
@@ -47,6 +50,13 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flip-flops and the 16 chains are stitched by the flow after synthesis, and functional mode holds scan_en and test_mode low"
 
+# Pads
+# The board loads of the limits lie above the pads' own Liberty limits, and
+# within their delay tables.
+[[timing.macro_pin]]
+name = ["u_pad_*/pad"]
+reason = "every signal pad drives or receives a board load of 5 to 10 pF, above the pads' own capacitance limits of 0.7 to 2.6 pF and within the range of their delay tables"
+
 # Timing modes
 [[mode]]
 name = "func"
@@ -61,9 +71,36 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The limits give no budgets for shift mode, where the tester drives and strobes
-# every pin within 2 ns of its group's shift edge (constraints/shift.sdc).
+# every scan pin within 2 ns of its group's shift edge, and scan_en 4 to 6 ns
+# after the test clock's edge (constraints/shift.sdc).
 [[timing.port]]
-name = "*"
+name = "afe*_d*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "vout*_d*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "sdram_dq*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "sdram_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "spi_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [4.0, 6.0]
