@@ -63,7 +63,9 @@ set lane0_middle [expr {($s1_y + $strip_height + $s2_y) / 2}]
 # The pad's output climbs into the middle of the south band, runs east along it
 # to the core's center line, then north through the gaps of S1 and S2 to the
 # roots. A buf_16 stands at each corner and at most 500 um apart, never in a
-# strip.
+# strip. The spine keeps the default wire rule: with a double-width,
+# double-spacing rule the detailed router left its nets open at the buffer pins
+# without reporting a violation, and only the extraction showed it.
 set pad_pin [sta::sta_to_db_pin [get_pins u_pad_clk_core/p2c]]
 set pad_x [microns [expr {([[$pad_pin getBBox] xMin] + [[$pad_pin getBBox] xMax]) / 2}]]
 set south_y [expr {[microns [$core yMin]] + ($s1_y - [microns [$core yMin]]) / 2}]
@@ -96,13 +98,13 @@ set spine_buffers {}
 set loads {}
 foreach {name pins x} [list gates $gate_pins [expr {$center_x - 6.0}] counter $counter_pins [expr {$center_x + 6.0}]] {
   set buffer [insert_buffer -net [get_nets [$spine_net getName]] -load_pins [pin_list $pins] -buffer_cell sg13g2_buf_16 \
-    -location [list $x $end_y] -buffer_name clk_spine_$name -net_name clk_spine_$name]
+    -location [list $x $end_y] -buffer_name clk_spine_$name -net_name clk_spine_${name}_net]
   lappend spine_buffers [sta::sta_to_db_inst $buffer]
   lappend loads [get_pins [get_full_name $buffer]/A]
 }
 for {set i [expr {[llength $points] - 1}]} {$i >= 0} {incr i -1} {
   set buffer [insert_buffer -net [get_nets [$spine_net getName]] -load_pins $loads -buffer_cell sg13g2_buf_16 \
-    -location [lindex $points $i] -buffer_name clk_spine$i -net_name clk_spine$i]
+    -location [lindex $points $i] -buffer_name clk_spine$i -net_name clk_spine_net$i]
   lappend spine_buffers [sta::sta_to_db_inst $buffer]
   set loads [get_pins [get_full_name $buffer]/A]
 }
@@ -116,40 +118,44 @@ foreach inst [lreverse $spine_buffers] {
   puts [format "%-20s at %8.1f %8.1f" [$inst getName] [microns $x] [microns $y]]
 }
 
-# Spine rule
-# Double width and double spacing on every spine net, the pad's net included,
-# to cut the wire's resistance and its coupling.
-create_ndr -name clock_spine -width {*2} -spacing {*2}
-set spine_rule [$block findNonDefaultRule clock_spine]
-set spine_nets [list $spine_net]
-foreach inst $spine_buffers {
-  lappend spine_nets [[$inst findITerm X] getNet]
-}
-foreach net [lsort -unique $spine_nets] {
-  $net setNonDefaultRule $spine_rule
-}
-
 # Clock gates beside their registers
-# Each inferred or RTL clock gate moves to the middle of the pins that it
-# drives, so that its weak output sees only the short wire to its own tree's
-# root. The group gates stay at the spine's end and get a buffer right beside
-# them instead.
+# Each inferred or RTL clock gate moves next to the register nearest the middle
+# of the pins that it drives, so that its weak output sees only the short wire
+# to its own tree's root. The middle itself can fall inside a strip, with the
+# gate then legalized to the far side of it. The group gates stay at the
+# spine's end and get a buffer right beside them instead.
 set group_gates [lmap cell [get_cells u_core/u_test_clock/u_group_gate*/u_cell] {sta::sta_to_db_inst $cell}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $inst in $group_gates} continue
-  set net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 0} continue
   set sum_x 0.0
   set sum_y 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    lassign [[$iterm getInst] getLocation] x y
+  foreach load $loads {
+    lassign [$load getLocation] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
-    incr count
   }
-  if {$count > 0} {
-    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  set middle_x [expr {$sum_x / [llength $loads]}]
+  set middle_y [expr {$sum_y / [llength $loads]}]
+  set nearest ""
+  set best Inf
+  foreach load $loads {
+    if {[$load isBlock]} continue
+    lassign [$load getLocation] x y
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $load
+    }
+  }
+  if {$nearest ne ""} {
+    $inst setLocation {*}[$nearest getLocation]
   }
 }
 
@@ -160,7 +166,7 @@ foreach inst $group_gates {
   set name [string map {\\/ /} [$inst getName]]
   insert_buffer -net [get_nets [string map {\\/ /} [$net getName]]] -load_pins [pin_list $loads] -buffer_cell sg13g2_buf_8 \
     -location [list [microns $x] [microns [expr {$y - $row_height}]]] \
-    -buffer_name clk_group_root[string index [regsub {.*u_group_gate} $name ""] 0] -net_name clk_group_root
+    -buffer_name clk_group_root[string index [regsub {.*u_group_gate} $name ""] 0] -net_name clk_group_root_net
 }
 detailed_placement
 
@@ -175,6 +181,60 @@ detailed_placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+
+# Far registers
+# The builder can leave a register on a leaf buffer far away from it, and the
+# long wire's slew at its clock pin then breaks the limit. Registers more than
+# 250 um from their leaf buffer get a buffer of their own among them, one for
+# each cluster of 60 um.
+set far_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 250 * $dbu} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] seed_x seed_y
+    set cluster {}
+    set rest {}
+    foreach item $far {
+      lassign $item x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 60 * $dbu} {
+        lappend cluster $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $cluster {
+      set sum_x [expr {$sum_x + [lindex $item 0]}]
+      set sum_y [expr {$sum_y + [lindex $item 1]}]
+    }
+    set buffer [insert_buffer -load_pins [pin_list [lmap item $cluster {lindex $item 2}]] -buffer_cell sg13g2_buf_8 \
+      -location [list [microns [expr {$sum_x / [llength $cluster]}]] [microns [expr {$sum_y / [llength $cluster]}]]] \
+      -buffer_name clk_far -net_name clk_far_net]
+    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+    incr far_buffers
+  }
+}
+puts "Far registers: $far_buffers buffers"
 
 # Test clock taps
 # In test mode each clock mux takes its group clock. The builder hung the muxes
@@ -270,7 +330,7 @@ proc delay_input {iterm needed} {
       }
     }
     insert_buffer -load_pins $pin -buffer_cell $cell -location [list [microns $x] [microns $y]] \
-      -buffer_name clk_balance -net_name clk_balance
+      -buffer_name clk_balance -net_name clk_balance_net
     set added [expr {[get_property $pin arrival_max_rise] - $start}]
     incr cells
   }

@@ -11,12 +11,18 @@ set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Parasitics
-# Sign-off's own extraction is used in the first round where a sign-off run has
-# left it, so that the repair works on the slack that sign-off judges, and the
-# flow's own extraction of the input otherwise.
+# Sign-off's own extraction is used in the first round where a sign-off run of
+# this routed database has left it, so that the repair works on the slack that
+# sign-off judges, and the flow's own extraction of the input otherwise.
 set spef_dir build/signoff/kerala_tnr/parasitics
 set spefs [dict create slow $spef_dir/slow_1p08V_125C.spef fast $spef_dir/fast_1p32V_m40C.spef]
-if {$::env(ECO_INPUT) ne "$build/5_route.odb" || ![file exists [dict get $spefs slow]] || ![file exists [dict get $spefs fast]]} {
+set signoff_current [expr {$::env(ECO_INPUT) eq "$build/5_route.odb"}]
+dict for {corner spef} $spefs {
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(ECO_INPUT)]} {
+    set signoff_current 0
+  }
+}
+if {!$signoff_current} {
   set own [file rootname $::env(ECO_INPUT)].spef
   set spefs [dict create slow $own fast $own]
 }
@@ -28,6 +34,24 @@ if {$mode ne "shift"} {
   exclude_forwarded_ports
 }
 
+# Clock tree held
+# The repairs leave every clock net and its buffers as they are, so that the
+# balanced latencies stay as built. The clock gates stay free, so that their
+# enables can still be buffered.
+set clock_nets {}
+set clock_drivers {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lappend clock_nets [get_nets [string map {\\/ /} [$net getName]]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend clock_drivers [get_cells [string map {\\/ /} [[$iterm getInst] getName]]]
+    }
+  }
+}
+set_dont_touch $clock_nets
+set_dont_touch $clock_drivers
+
 # Cells before the edits
 set block [ord::get_db_block]
 set before [dict create]
@@ -38,9 +62,12 @@ foreach inst [$block getInsts] {
 # Repairs
 remove_fillers
 global_route -start_incremental
-repair_design
+
+# The margins cover the step from the flow's extraction to sign-off's, which
+# left SRAM input pins and a few long nets over their slew limits before.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin 0.06
 
 # Legalization
 # Unchanged cells are locked, so that only new and resized cells move.

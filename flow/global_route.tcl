@@ -1,7 +1,7 @@
 # Global route and antenna repair
 
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/kerala_tnr"}]
-read_db $build/4_cts.odb
+read_db $build/4_1_ports.odb
 source flow/session.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1

@@ -41,6 +41,77 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Follow-pin rails under the SRAMs
+# The Metal1 rails run along every row, right through the SRAMs, whose own
+# Metal1 they would short. Each rail stops 1 um short of every macro it meets,
+# and a piece left without a via up to the grid, between two macros, goes.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {1 * $dbu}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc rail_piece {swire layer x0 y0 x1 y1 type stacks} {
+  foreach stack $stacks {
+    lassign $stack stack_x0 stack_y0 stack_x1 stack_y1
+    if {$stack_x0 < $x1 && $stack_x1 > $x0 && $stack_y0 < $y1 && $stack_y1 > $y0} {
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $type
+      return
+    }
+  }
+}
+
+set cut 0
+foreach net_name {VDD VSS} {
+  set stacks {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "Metal1"} {
+          lappend stacks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1"} continue
+      set crossed {}
+      foreach macro $macro_boxes {
+        if {[$box xMin] < [$macro xMax] + $clearance && [$box xMax] > [$macro xMin] - $clearance
+            && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+          lappend crossed [list [$macro xMin] [$macro xMax]]
+        }
+      }
+      if {[llength $crossed] == 0} continue
+      set layer [$box getTechLayer]
+      set type [$box getWireShapeType]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      odb::dbSBox_destroy $box
+      set start $x0
+      foreach span [lsort -integer -index 0 $crossed] {
+        lassign $span macro_x0 macro_x1
+        if {$macro_x0 - $clearance > $start} {
+          rail_piece $swire $layer $start $y0 [expr {$macro_x0 - $clearance}] $y1 $type $stacks
+        }
+        set start [expr {max($start, $macro_x1 + $clearance)}]
+      }
+      if {$x1 > $start} {
+        rail_piece $swire $layer $start $y0 $x1 $y1 $type $stacks
+      }
+      incr cut
+    }
+  }
+}
+puts "Follow-pin rails cut at the SRAMs: $cut"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

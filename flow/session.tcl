@@ -14,14 +14,21 @@ if {[llength [[ord::get_db] getLibs]] == 0} {
   }
 }
 
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-foreach sram $srams {
-  read_liberty -corner slow $sram_views/lib/${sram}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_views/lib/${sram}_fast_1p32V_m55C.lib
+# Corners
+# A session on the forwarded clocks' ports loads one corner only (CORNERS),
+# because with both loaded their latency mixes the corners.
+set corner_views [dict create \
+  slow [list sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C] \
+  fast [list sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C]]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+  lassign [dict get $corner_views $corner] cells pads sram_corner
+  read_liberty -corner $corner $platform/lib/$cells.lib
+  read_liberty -corner $corner $platform/lib/$pads.lib
+  foreach sram $srams {
+    read_liberty -corner $corner $sram_views/lib/${sram}_$sram_corner.lib
+  }
 }
 
 # Constraints of one mode

@@ -1,0 +1,235 @@
+# Last ECO round, one corner a session: slews and hold at the slow corner, then
+# clock-net fanout and SDRAM output hold at the fast one
+
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/kerala_tnr"}]
+read_db $::env(ECO_INPUT)
+source flow/session.tcl
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_mode_constraints func
+set_propagated_clock [all_clocks]
+read_spef -corner $corners [file rootname $::env(ECO_INPUT)]_$corners.spef
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc pin_list {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins "[string map {\\/ /} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  }
+  return $pins
+}
+
+proc path_slack {delay args} {
+  set slack Inf
+  foreach path [find_timing_paths {*}$args -path_delay $delay -group_path_count 1] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+
+# Pad inputs of the SDRAM outputs
+set pad_inputs {}
+foreach port [get_ports {sdram_dq[*] sdram_dqm[*] sdram_cke sdram_a[*] sdram_ba[*] sdram_*_n}] {
+  foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+    set pad_name [[$iterm getInst] getName]
+  }
+  foreach input {c2p c2p_en} {
+    set pin [get_pins -quiet $pad_name/$input]
+    if {[llength $pin] > 0} {
+      lappend pad_inputs $port $pin
+    }
+  }
+}
+
+# Setup budget
+# The slow session records each SDRAM pad input's setup slack before its own
+# edits, which leave those paths alone, and the fast session spends it.
+if {$corners eq "slow"} {
+  set budget [open $::env(ECO_BUDGET) w]
+  foreach {port pin} $pad_inputs {
+    puts $budget "[get_full_name $pin] [path_slack max -through $pin -to $port]"
+  }
+  close $budget
+} else {
+  set setup_budget [dict create]
+  set budget [open $::env(ECO_BUDGET)]
+  foreach {name slack} [read $budget] {
+    dict set setup_budget $name $slack
+  }
+  close $budget
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets [get_nets [string map {\\/ /} [$net getName]]]
+  }
+}
+set_dont_touch $clock_nets
+
+# Slews, setup and hold at the slow corner
+# The earlier rounds judged the slow corner together with the fast one and with
+# nominal parasitics, which left SRAM input pins and a few long nets over
+# their slew limits, a few core paths up to 0.6 ns short of setup and one SRAM
+# BIST input short of its 0.9 ns hold time. The
+# balance buffers that drive SRAM clock pins are too weak for their pins' slew
+# limit and step up one size.
+if {$corners eq "slow"} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_2"} {
+          set buffer [$driver getInst]
+          $buffer setDoNotTouch 0
+          $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+          $buffer setDoNotTouch 1
+          incr resized
+        }
+      }
+    }
+  }
+  puts "ECO ports: $resized SRAM clock drivers resized"
+  exclude_forwarded_ports
+  repair_design -slew_margin 30 -cap_margin 30
+  repair_timing -setup -setup_margin 0.15
+  repair_timing -hold -hold_margin 0.1
+}
+# The clock nets and the tree's buffers, held by the earlier rounds too, are
+# released again for the split below and for the antenna diodes that rerouted
+# nets may need.
+unset_dont_touch $clock_nets
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Clock-net fanout
+# The tree builder leaves up to 32 sinks on the root buffer of a small gated
+# tree, against the kit's fanout limit of 8. Such sinks are cut into groups of
+# at most 8, nearest first along the rows, each behind a buffer at its middle.
+set split 0
+foreach net [expr {$corners eq "fast" ? [$block getNets] : {}}] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8 || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set keyed {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend keyed [list [expr {$y / (20 * $dbu)}] $x $iterm]
+  }
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  set groups [expr {int(ceil([llength $ordered] / 8.0))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * [llength $ordered] / $groups}] [expr {($group + 1) * [llength $ordered] / $groups - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [insert_buffer -load_pins [pin_list $members] -buffer_cell sg13g2_buf_8 \
+      -location [list [microns [expr {$sum_x / [llength $members]}]] [microns [expr {$sum_y / [llength $members]}]]] \
+      -buffer_name clk_split -net_name clk_split_net]
+    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+  }
+  incr split
+}
+puts "ECO ports: $split clock nets split"
+
+# SDRAM output hold
+# The chains of the placed layout fall short on a few pads once routed. Each
+# gets short delay cells until its hold slack at the fast corner clears the
+# margin, as long as the slow corner's setup slack of the same pad input can
+# pay for them.
+set added 0
+foreach {port pin} [expr {$corners eq "fast" ? $pad_inputs : {}}] {
+  set spare [expr {[dict get $setup_budget [get_full_name $pin]] - 0.15}]
+  for {set cells 0} {$cells < 8 && $spare > 0.35} {incr cells} {
+    if {[path_slack min -through $pin -to $port] > 0.08} break
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+    }
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -location [list [microns $x] [microns $y]] \
+      -buffer_name port_hold -net_name port_hold_net
+    set spare [expr {$spare - 0.35}]
+    incr added
+  }
+}
+puts "ECO ports: $added delay cells"
+
+# Legalization
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets to reroute
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "ECO ports: $changed cells new or moved"
+global_route -end_incremental -congestion_report_file $build/reports/6_eco_ports_congestion.rpt
+
+# Detailed route and fill
+detailed_route -output_drc $build/reports/6_eco_ports_drc.rpt -verbose 1
+for {set round 0} {$round < 3} {incr round} {
+  if {[check_antennas -report_file $build/reports/6_eco_ports_antennas.txt] == 0} break
+  repair_antennas sg13g2_antennanp -iterations 3
+  detailed_route -output_drc $build/reports/6_eco_ports_drc.rpt -verbose 1
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+write_db $::env(ECO_OUTPUT)
