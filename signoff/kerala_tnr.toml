@@ -57,6 +57,39 @@ reason = "scan flip-flops and the 16 chains are stitched by the flow after synth
 name = ["u_pad_*/pad"]
 reason = "every signal pad drives or receives a board load of 5 to 10 pF, above the pads' own capacitance limits of 0.7 to 2.6 pF and within the range of their delay tables"
 
+# Clock-domain crossings
+# Every signal between clk_core, clk_afe and clk_sdram goes through a two-flop
+# synchroniser: the Gray-coded FIFO pointers, the toggles of the parameter and
+# reset handshakes, and levels that change at most once a frame.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_lane0.u_formatter.underflow_toggle", "u_core.u_lane0.u_input_fifo.rd_pointer_gray", "u_core.u_lane0.u_input_fifo.wr_pointer_gray", "u_core.u_lane0.u_output_fifo.rd_pointer_gray", "u_core.u_lane0.u_output_fifo.wr_pointer_gray", "u_core.u_lane0.u_param_sync.acknowledge_toggle", "u_core.u_lane0.u_param_sync.request_toggle", "u_core.u_lane0.u_param_sync.return_acknowledge_toggle", "u_core.u_lane0.u_param_sync.return_params", "u_core.u_lane0.u_param_sync.return_toggle", "u_core.u_lane0.u_reset_bridge.afe_soft_reset", "u_core.u_lane0.u_reset_bridge.request_core", "u_core.u_lane0.u_sync.frame_locked", "u_core.u_lane1.u_formatter.underflow_toggle", "u_core.u_lane1.u_input_fifo.rd_pointer_gray", "u_core.u_lane1.u_input_fifo.wr_pointer_gray", "u_core.u_lane1.u_output_fifo.rd_pointer_gray", "u_core.u_lane1.u_output_fifo.wr_pointer_gray", "u_core.u_lane1.u_param_sync.acknowledge_toggle", "u_core.u_lane1.u_param_sync.request_toggle", "u_core.u_lane1.u_param_sync.return_acknowledge_toggle", "u_core.u_lane1.u_param_sync.return_params", "u_core.u_lane1.u_param_sync.return_toggle", "u_core.u_lane1.u_reset_bridge.afe_soft_reset", "u_core.u_lane1.u_reset_bridge.request_core", "u_core.u_lane1.u_sync.frame_locked"]
+reason = "Gray-coded FIFO pointers, handshake toggles and frame-rate levels, each into its own two-flop synchroniser (specification, clocks and resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the asynchronous reset pin reaches each clock domain only through that domain's reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode rst_n drives every register reset directly, bypassing the synchronisers, and the tester changes it only while the test clock is stopped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_lane0.u_param_sync.sent_params", "u_core.u_lane1.u_param_sync.sent_params"]
+to = ["u_core.u_lane0.u_param_sync.newest_params", "u_core.u_lane1.u_param_sync.newest_params"]
+reason = "the parameter set is held in the core domain while its request toggle crosses, and is taken into the AFE domain only on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_lane0.u_input_fifo.storage", "u_core.u_lane1.u_input_fifo.storage", "u_core.u_lane0.u_output_fifo.storage", "u_core.u_lane1.u_output_fifo.storage"]
+to = ["u_core.u_lane0.u_input_fifo.rd_data", "u_core.u_lane1.u_input_fifo.rd_data", "u_core.u_lane0.u_output_fifo.rd_data", "u_core.u_lane1.u_output_fifo.rd_data"]
+reason = "FIFO words are read only below the synchronised Gray write pointer, so a word is stable for at least two read clocks before it is read"
+
 # Timing modes
 [[mode]]
 name = "func"

@@ -273,8 +273,12 @@ module video_checker (
     freerun_length = 0;
   end
 
+  // A gate-level run starts from random register and variable values, so an
+  // edge of rst_n at time zero is no reset and arms nothing
   always @(posedge rst_n) begin
-    armed = 1;
+    if ($time > 0) begin
+      armed = 1;
+    end
   end
 
   // The recorder takes on each rising edge of vout_clk the byte launched one
