@@ -71,3 +71,23 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      - see record
      -
      - ``signoff-1.rst``
+   * - R2
+     - 9681803
+     - detailed route, three ECO rounds, GDS
+     - see F2
+     -
+     -
+     - 0
+     - 0 (router)
+     - 1.56
+     - ``route-2.rst``
+   * - F2
+     - 9681803
+     - full sign-off of R2
+     - -17.09 (sdram_dq); clk_core -0.03
+     - -269
+     - -0.04 (fast)
+     -
+     - 0 (kit deck, density)
+     -
+     - ``signoff-2.rst``
