@@ -33,7 +33,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Board
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 [get_ports {afe_clk afe0_d[*] afe1_d[*] clk_core rst_n test_mode scan_en spi_sclk spi_cs_n spi_mosi}]
+# The memory drives sdram_dq in a read. Its LVTTL outputs swing at 1 to 4 V/ns
+# into the board load, which gives 10-90% edges of 2.4 ns at the slow corner's
+# 3.0 V and 0.72 ns at the fast corner's 3.6 V.
+set_input_transition -max 2.5 [get_ports {sdram_dq[*]}]
+set_input_transition -min 0.7 [get_ports {sdram_dq[*]}]
 set_load 10.0 [all_outputs]
 
 # Tester

@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later for the cases listed from S1 on.
+requirements and the plan, again later for the cases listed from S1 on, and
+the clock distribution of the closure work (rows C1 to C8) with only the
+requirements and the clock plan.
 Each row gives the failing case, its severity, what changed in the plan or the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=still`` and so on).
@@ -136,3 +138,74 @@ their plusargs (``test=still`` and so on).
      - BIST holds both lanes in reset from its start until its last
        ``A_BIST_EN`` change, whatever the soft reset bits say.
      - ``test=bist``
+   * - C1
+     - In test mode the AFE clock muxes at the west edge take their group
+       clock from the group's root at the spine's end, about 1.0 mm away. The
+       AFE registers of groups 1 and 2 then arrive 0.4 to 1.0 ns after the
+       rest of their group, which can break 3.5 ns and 0.6 ns in shift.
+     - serious
+     - The AFE clock muxes sit at the spine's end beside the group gates. In
+       functional mode the AFE clock runs 1.0 mm from its pad to them, which
+       the ``clk_afe`` budget allows, and in test mode the group clock reaches
+       them at the group root.
+     - Own clock report, ``shift`` at each corner
+   * - C2
+     - The plan puts every sink between 2.6 and 3.1 ns at placement, but R2's
+       routed tree came 0.3 to 0.9 ns later than its placement estimate, which
+       leaves too little for routing.
+     - serious
+     - The clock gates move to their tree roots, the taps are split between
+       gates and registers, and the spine's placement estimate (0.2 ns a stage
+       against 0.14 ns routed) is read against the routed figures of the
+       closing run.
+     - Own clock report on the routed layout
+   * - C3
+     - Skew taken between late arrivals cancels the derate on the branches as
+       well as on the shared trunk, so a pair read at 0.60 ns has about
+       0.73 ns of setup skew in STA with 5% OCV.
+     - moderate
+     - The definition stays as the specification gives it. OCV stays in every
+       timing check, so the branch derate is paid in setup and hold slack, and
+       the report prints the early-to-late spread beside the skew.
+     - Sign-off timing in every mode; own clock report
+   * - C4
+     - With 40 um halos the two 512x32 memories east of the gap in S2 and N2
+       would leave no channel at the core's east edge.
+     - minor
+     - No change. The halos are 40 um on pin edges and 10 um elsewhere, and
+       the placed strips leave 142 um to the east edge.
+     - Own floorplan check (channels and keep-outs)
+   * - C5
+     - ``clk_sdram`` carries the divider, its output buffer and the mux on top
+       of a tree like a group's, so its leaves can come later than
+       ``clk_core``'s, and a delay at the divider cannot make them earlier.
+     - moderate
+     - The divider takes its clock one spine stage earlier than the group
+       gates, and the mux drives a buf_8 root beside it, so the divider's
+       delay stays positive.
+     - CTS log line of the closing run (cells at the divider); own clock
+       report
+   * - C6
+     - The test clock counter's flip-flops sit at the spine's end, about
+       2 ns ahead of the leaves, so ``clk_core`` skew is at least that.
+     - minor
+     - The counter is a branch of its own and is delayed with the other early
+       branches to the leaves' arrival. Its paths to the group gates' enables
+       are clock-gating checks in every mode. The group gates' test enable is
+       tied low, so shift keeps the stagger.
+     - Own clock report; sign-off timing in ``shift``
+   * - C7
+     - The SRAMs' A_CLK and A_BIST_CLK pins allow 0.595 ns of slew, and a
+       clock gate that drives only those two pins gets no root buffer.
+     - minor
+     - Both pins count as sinks in the clock report. Slew at every SRAM clock
+       pin is held to the pin's limit by sign-off's electrical check.
+     - Sign-off electrical check; own clock report
+   * - C8
+     - The plan's 512x32 and 512x16 outlines do not match the macros in the
+       flow platform's folder.
+     - minor
+     - No change. The macros come from the kit's SRAM library
+       (``RM_IHPSG13_1P_512x32_c2_bm_bist``, ``RM_IHPSG13_1P_512x16_c2_bm_bist``),
+       whose outlines the plan gives.
+     - Own floorplan check; sign-off macros check

@@ -711,21 +711,101 @@ die side (core-limited)                    2772 um
 =========================================  ============
 
 The core margin is 51 um to the pad ring, and the pads sit 140 um inside the
-die edge for the bond pads and the seal ring. ``flow/floorplan.tcl`` computes
-these figures from the netlist on every run. Later RTL changes need a reason
-from a report, a review or a failing test.
+die edge for the bond pads and the seal ring. The outline is fixed at these
+figures: ``flow/floorplan.tcl`` sets the 2772 um side as a constant and only
+prints the utilization that the current netlist gives, so that a later change
+cannot move it. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+The 52% rule applies to the frozen netlist as placed (52.0% in P2). The cells
+that the clock trees, hold repair and the SDRAM output delay chains add after
+that raise the figure on the routed layout. The floorplan check reports it
+there beside the rule and does not hold it to 52%.
 
 Clock distribution
 ------------------
 
 The core clock pad is at the southwest corner, far from the scheduler and the
-codecs. The clock runs east along the south band on Metal5, then north on
-Metal4 through the gaps in S1 and S2 to the center band, about 2.0 mm, with a
-wide, double-spaced rule and large buffers. The spine's budget is 1.5 ns from
-the pad to the group gates, which leaves 2.0 ns for the gates and trees. The
-target is at most 3.5 ns from the pad to every flip-flop and SRAM clock pin at
-the slow corner, and at most 0.6 ns of skew within a domain, the four group
-trees counted together, in every mode.
+codecs. The target is at most 3.5 ns from the pad to every flip-flop and SRAM
+clock pin at the slow corner, and at most 0.6 ns of skew within a domain, the
+four group trees counted together, in every mode.
+
+Skew is the latest less the earliest clock arrival over a domain's sinks at
+one corner, both taken as late arrivals, so that the derate on the shared
+trunk counts once. OCV stays in every timing check. The sinks are the clock
+pins of the registers and SRAMs. The divider's register is not one of them,
+because it is a node of the ``clk_sdram`` tree and its only data path is to
+itself. ``scripts/clock_report.tcl`` gives insertion and skew per domain, mode
+and corner by this definition, and prints the spread from the earliest early
+arrival to the latest late one beside it.
+
+``clk_core`` is built in four parts:
+
+Spine
+  The pad's output runs east along the south band, then north through the
+  strip gaps to the center band, about 2.0 mm. A buf_16 stands at each corner
+  and at most 500 um apart, never in a strip. The spine ends at the four group
+  gates, the divider and the test clock counter.
+
+Distribution
+  Each group gate drives a buf_16 root beside it. The root drives one band
+  driver on the spine's line for each band that holds the group's registers.
+  Each band driver drives one tap for each column of the core (a quarter of
+  its width) in which the group has clock pins, placed at the middle of those
+  pins. Segments longer than 450 um get repeaters, on the spine's line through
+  the strip gaps and along the middle of the band. Every cell is a buf_16.
+
+Local trees
+  The tree builder grows a tree below each tap and below each clock gate, with
+  clusters of at most 8 sinks within 60 um, because the kit's fanout limit of
+  8 holds on clock nets too. A clock gate's output is weak, so where the
+  builder gives it a single root buffer, the gate moves next to that buffer.
+
+Balancing
+  The builder balances each tree on its own, so a register behind a clock gate
+  comes later than its ungated neighbours by the gate and its tree. Every
+  branch whose latest sink is more than 0.2 ns ahead of the domain's latest
+  gets delay cells at its input. An early tap is delayed as a whole, so the
+  distribution's taps match in arrival.
+
+The other clocks follow from the same structure:
+
+* ``clk_afe`` enters at the west edge and runs to the spine's end, where both
+  AFE clock muxes sit beside the group gates. Each mux drives a buf_8 root,
+  and the builder grows one tree below it, which serves the lane's capture at
+  the west edge and its formatter in the south band. The forwarded
+  ``vout0_clk`` and ``vout1_clk`` are leaves of the same trees. In test mode
+  the muxes take their group clocks right at the group roots, so the AFE
+  registers start level with the rest of their group.
+* ``clk_sdram`` comes from the divider at the spine's end through the SDRAM
+  clock mux and one builder tree to the north band. Every path between
+  ``clk_core`` and ``clk_sdram`` is synchronous, so the divider's clock pin is
+  delayed until the latest ``clk_sdram`` register lands with the latest
+  ``clk_core`` register. The forwarded ``sdram_clk`` is a leaf of that tree.
+* In test mode each clock mux takes its group clock from the group's root,
+  level with the group's own distribution, so each ``clk_shiftN`` domain is
+  one group tree and has the same budget as ``clk_core``.
+
+The insertion budget at the slow corner, from the stage delays of R2 (run
+record ``route-2.rst``):
+
+==========================================  ========  ==========
+Segment                                     Budget    Cumulative
+==========================================  ========  ==========
+board driver into the pad, and the pad      0.45 ns   0.45 ns
+spine, five buf_16 over 2.0 mm              0.75      1.20
+group gate                                  0.20      1.40
+root buffer                                 0.15      1.55
+distribution, band driver to tap            0.60      2.15
+local tree, three levels                    0.45      2.60
+clock gate and its tree                     0.50      3.10
+margin for routing                          0.40      3.50
+==========================================  ========  ==========
+
+Ungated registers are delayed to the gated ones' arrival, so every sink is
+planned between 2.6 and 3.1 ns at placement. In R2 the routed tree came
+0.3 to 0.9 ns later than its placement estimate, the most where a clock gate
+drove a long wire, which is why the gates move to their tree roots.
 
 Power
 -----

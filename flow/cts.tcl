@@ -24,10 +24,12 @@ proc pin_list {iterms} {
   return $pins
 }
 
-# Clock muxes beside the group gates
+# Clock muxes
 # place.tcl holds the group gates and the divider at the spine's end. The three
-# clock muxes join them one row higher, because in test mode they take the
-# group clocks, and the SDRAM mux takes the divider's output in every mode.
+# clock muxes join them one row higher. In test mode they take the group
+# clocks there, so the AFE and SDRAM registers start level with their group's
+# distribution, and in functional mode the AFE clock comes from its pad at the
+# west edge through one builder tree.
 set gate [sta::sta_to_db_inst [get_cells u_core/u_test_clock/u_group_gate0/u_cell]]
 lassign [$gate getLocation] root_x root_y
 foreach row [$block getRows] {
@@ -44,8 +46,9 @@ foreach cell [get_cells {u_core/u_test_clock/u_sdram_mux/u_cell u_core/u_test_cl
   $inst setOrient $upper_orient
   $inst setLocation $x [expr {$root_y + $row_height}]
   $inst setPlacementStatus PLACED
-  set x [expr {$x + [[$inst getMaster] getWidth] + 4 * $site_width}]
+  set x [expr {$x + [[$inst getMaster] getWidth] + 12 * $site_width}]
 }
+set clock_muxes [lmap cell [get_cells u_core/u_test_clock/u_*_mux*/u_cell] {sta::sta_to_db_inst $cell}]
 
 # Strip rows
 # The strips are the four distinct rows of macros, south to north.
@@ -109,8 +112,16 @@ for {set i [expr {[llength $points] - 1}]} {$i >= 0} {incr i -1} {
   set loads [get_pins [get_full_name $buffer]/A]
 }
 
+# The divider takes its clock one stage up the spine, ahead of the gates'
+# buffer, so that clk_sdram, which has the divider and its mux on top of a
+# tree like the groups', can still be delayed into line with clk_core.
+set divider_clock [sta::sta_to_db_pin [get_pins {u_core/u_test_clock/u_divider/toggle_q$_DFF_PN0_/CLK}]]
+set gates_input [[lindex $spine_buffers 0] findITerm A]
+$divider_clock disconnect
+$divider_clock connect [$gates_input getNet]
+
 detailed_placement
-foreach inst [concat $spine_buffers [lmap cell [get_cells {u_core/u_test_clock/u_sdram_mux/u_cell u_core/u_test_clock/u_afe_mux*/u_cell}] {sta::sta_to_db_inst $cell}]] {
+foreach inst [concat $spine_buffers $clock_muxes] {
   $inst setPlacementStatus FIRM
 }
 foreach inst [lreverse $spine_buffers] {
@@ -159,28 +170,239 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock regions
+# The five bands between and beyond the strips, each cut into four columns, are
+# the clock regions. A cell beside a strip's end belongs to the nearer band.
+set core_x0 [microns [$core xMin]]
+set core_x1 [microns [$core xMax]]
+set core_y0 [microns [$core yMin]]
+set core_y1 [microns [$core yMax]]
+set strip_rows [lsort -real -unique $strip_bottoms]
+set bands {}
+set lower $core_y0
+foreach bottom $strip_rows {
+  lappend bands [list $lower $bottom]
+  set lower [expr {$bottom + $strip_height}]
+}
+lappend bands [list $lower $core_y1]
+set columns 4
+set column_width [expr {($core_x1 - $core_x0) / $columns}]
+
+proc band_of {y} {
+  set best 0
+  set nearest Inf
+  set index 0
+  foreach band $::bands {
+    lassign $band low high
+    set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set best $index
+    }
+    incr index
+  }
+  return $best
+}
+
+# Trunk points along the spine's line avoid the strips and their gaps.
+proc off_strips {y} {
+  foreach bottom $::strip_rows {
+    set top [expr {$bottom + $::strip_height}]
+    if {$y > $bottom - 15 && $y < $top + 15} {
+      return [expr {$y - $bottom < $top - $y ? $bottom - 15 : $top + 15}]
+    }
+  }
+  return $y
+}
+
+# Group distribution
+# Each group gate drives a root buffer beside it. The root drives one band
+# driver on the spine's line for each band that holds the group's registers,
+# and each band driver drives two taps in each column of its band, at the
+# middle of the group's clock pins there: one for the clock gates, one for the
+# registers and SRAMs. A gated register then sits as many levels below the
+# band as an ungated one, because its gate hangs on a small tree of its own. Segments over 600 um get repeaters,
+# on the spine's line through the strip gaps and along the band's middle.
+# The trunk cells are buf_16 and the taps buf_8, which is not in the builder's
+# list, so that the builder grows trees below the taps only. The taps' arrivals are then
+# matched by the latency balancing below, which delays an early tap's whole
+# region, and the builder grows the local trees from the taps only.
+set repeater_span 600.0
+set tap_nets {}
+set group_roots {}
+
+proc trunk_buffer {net loads location name {cell sg13g2_buf_16}} {
+  set buffer [insert_buffer -net [get_nets [string map {\\/ /} [$net getName]]] -load_pins [pin_list $loads] \
+    -buffer_cell $cell -location $location -buffer_name $name -net_name ${name}_net]
+  set inst [sta::sta_to_db_inst $buffer]
+  [[$inst findITerm X] getNet] setSigType CLOCK
+  return $inst
+}
+
+proc repeat_segment {net driver_point load_iterm load_point name} {
+  lassign $driver_point x0 y0
+  lassign $load_point x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {int(ceil($length / $::repeater_span)) - 1}]
+  set loads [list $load_iterm]
+  for {set i $stages} {$i >= 1} {incr i -1} {
+    set along [expr {$i * $length / ($stages + 1)}]
+    set rise [expr {abs($y1 - $y0)}]
+    if {$along <= $rise} {
+      set point [list $x0 [off_strips [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]]
+    } else {
+      set point [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}] $y1]
+    }
+    set inst [trunk_buffer $net $loads $point $name]
+    set loads [list [$inst findITerm A]]
+  }
+}
+
 foreach inst $group_gates {
+  set group [string index [regsub {.*u_group_gate} [$inst getName] ""] 0]
   set net [[$inst findITerm GCLK] getNet]
-  set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm GCLK]]
-  lassign [$inst getLocation] x y
-  set name [string map {\\/ /} [$inst getName]]
-  insert_buffer -net [get_nets [string map {\\/ /} [$net getName]]] -load_pins [pin_list $loads] -buffer_cell sg13g2_buf_8 \
-    -location [list [microns $x] [microns [expr {$y - $row_height}]]] \
-    -buffer_name clk_group_root[string index [regsub {.*u_group_gate} $name ""] 0] -net_name clk_group_root_net
+  lassign [$inst getLocation] gate_x gate_y
+  set gate_point [list [microns $gate_x] [microns [expr {$gate_y - $row_height}]]]
+
+  set regions [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set band [band_of [microns $y]]
+    set column [expr {min($columns - 1, int(([microns $x] - $core_x0) / $column_width))}]
+    dict lappend regions [list $band $column] $iterm
+  }
+
+  set band_taps [dict create]
+  dict for {region iterms} $regions {
+    lassign $region band column
+    set sum_x 0.0
+    set sum_y 0.0
+    set gates {}
+    set others {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + [microns $x]}]
+      set sum_y [expr {$sum_y + [microns $y]}]
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gates $iterm
+      } else {
+        lappend others $iterm
+      }
+    }
+    lassign [lindex $bands $band] low high
+    set tap_x [expr {$sum_x / [llength $iterms]}]
+    set tap_y [expr {min($high - 10, max($low + 10, $sum_y / [llength $iterms]))}]
+    foreach {kind pins} [list clk_tap $others clk_gate_tap $gates] {
+      if {[llength $pins] == 0} continue
+      set tap [trunk_buffer $net $pins [list $tap_x $tap_y] $kind$group sg13g2_buf_8]
+      lappend tap_nets [[$tap findITerm X] getNet]
+      dict lappend band_taps $band [list $tap $tap_x $tap_y]
+    }
+  }
+
+  set band_drivers {}
+  dict for {band taps} $band_taps {
+    lassign [lindex $bands $band] low high
+    set band_point [list [expr {$center_x - 30 + 12 * $group}] [expr {($low + $high) / 2}]]
+    set driver [trunk_buffer $net [lmap tap $taps {[lindex $tap 0] findITerm A}] $band_point clk_band$group]
+    set driver_net [[$driver findITerm X] getNet]
+    foreach tap $taps {
+      lassign $tap tap_inst tap_x tap_y
+      repeat_segment $driver_net $band_point [$tap_inst findITerm A] [list $tap_x $tap_y] clk_rib$group
+    }
+    lappend band_drivers [list $driver $band_point]
+  }
+
+  set root [trunk_buffer $net [lmap driver $band_drivers {[lindex $driver 0] findITerm A}] $gate_point clk_group_root$group]
+  set root_net [[$root findITerm X] getNet]
+  foreach driver $band_drivers {
+    lassign $driver driver_inst band_point
+    repeat_segment $root_net $gate_point [$driver_inst findITerm A] $band_point clk_trunk$group
+  }
+  dict set group_roots $group $root_net
+  puts [format "group %s: %d taps in %d bands" $group [dict size $regions] [dict size $band_taps]]
 }
 detailed_placement
 
-# Trees below the roots
-# The builder leaves alone every net that touches a buffer of its own list.
-# The spine is buf_16, which is in the list, so none of its nets is rebuilt. The
-# group roots are buf_8, which is not, so the builder skips only their
-# single-sink input nets and builds the group trees below them, and so on down
-# through the clock gates, the clock muxes and the divider. The kit's fanout
-# limit of 8 holds on clock nets too. The dummy loads are left out because the
-# builder does not find their master in this kit.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_16} \
+# Test clock inputs
+# In test mode each clock mux takes its group clock from the group's root, so
+# that the AFE and SDRAM trees start level with the group's own distribution.
+foreach {mux group} {u_afe_mux0 1 u_afe_mux1 2 u_sdram_mux 2} {
+  set input [sta::sta_to_db_pin [get_pins u_core/u_test_clock/$mux/u_cell/A1]]
+  $input disconnect
+  $input connect [dict get $group_roots $group]
+}
+
+# Mux roots
+# A clock mux has a weak output, so a buf_8 beside it drives its tree, the
+# forwarded clock's pad included.
+set mux_roots {}
+foreach inst $clock_muxes {
+  set output [$inst findITerm X]
+  set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+  lassign [$inst getLocation] x y
+  set root [trunk_buffer [$output getNet] $loads [list [microns $x] [microns [expr {$y + $row_height}]]] clk_mux_root sg13g2_buf_8]
+  lappend mux_roots $root
+}
+detailed_placement
+
+# The builder places its own root at the middle of a net's sinks and would
+# take an unfixed driver with it, so the distribution and the mux roots are
+# fixed where they stand.
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(group_root|trunk|band|rib|tap|gate_tap|mux_root)\d} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Local trees
+# The builder grows a tree below each tap, each clock gate, each mux root and
+# the AFE clock pad, and leaves the spine and the distribution as they are. The
+# kit's fanout limit of 8 holds on clock nets too. The dummy loads are left out
+# because the builder does not find their master in this kit.
+set local_nets [lmap net $tap_nets {$net getName}]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1" && $inst ni $group_gates} {
+    set net [[$inst findITerm GCLK] getNet]
+  } elseif {$inst in $mux_roots} {
+    set net [[$inst findITerm X] getNet]
+  } else {
+    continue
+  }
+  if {$net ne "NULL" && [llength [$net getITerms]] > 2} {
+    lappend local_nets [$net getName]
+  }
+}
+lappend local_nets [[[sta::sta_to_db_pin [get_pins u_pad_afe_clk/p2c]] getNet] getName]
+puts "Local trees: [llength $local_nets] nets"
+clock_tree_synthesis -clk_nets [join $local_nets] \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+
+# Gates beside their tree roots
+# A clock gate has a weak output, so where the builder gave it a single root
+# buffer, the gate moves next to that buffer. The long wire is then the
+# gate's input, driven by a buf_16 of the tap's tree.
+set moved 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne "sg13g2_slgcp_1" || $inst in $group_gates} continue
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$root getMaster] getName]]} continue
+  $inst setLocation {*}[$root getLocation]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "Gates moved to their tree roots: $moved"
+detailed_placement
 
 # Far registers
 # The builder can leave a register on a leaf buffer far away from it, and the
@@ -201,7 +423,7 @@ foreach net [$block getNets] {
   set far {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || $iterm eq $divider_clock} continue
     if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > 250 * $dbu} {
@@ -236,18 +458,6 @@ foreach net [$block getNets] {
 }
 puts "Far registers: $far_buffers buffers"
 
-# Test clock taps
-# In test mode each clock mux takes its group clock. The builder hung the muxes
-# on leaves of the group trees, which would put a whole AFE or SDRAM tree below
-# a group tree. They are tapped at the group gate's output instead, so that
-# both trees start from the same point.
-foreach {mux gate} {u_afe_mux0 u_group_gate1 u_afe_mux1 u_group_gate2 u_sdram_mux u_group_gate2} {
-  set tap [[sta::sta_to_db_pin [get_pins u_core/u_test_clock/$gate/u_cell/GCLK]] getNet]
-  set input [sta::sta_to_db_pin [get_pins u_core/u_test_clock/$mux/u_cell/A1]]
-  $input disconnect
-  $input connect $tap
-}
-
 estimate_parasitics -placement
 detailed_placement
 
@@ -276,6 +486,9 @@ proc sta_pin {iterm} {
 
 proc is_register_clock {iterm} {
   set inst [$iterm getInst]
+  if {$iterm eq $::divider_clock || ($::skip_counter && [string match *noscan_* [$inst getName]])} {
+    return 0
+  }
   set master [[$inst getMaster] getName]
   return [expr {([$inst isBlock] || [string match sg13g2_*df* $master]) && [string match *CLK [[$iterm getMTerm] getName]]}]
 }
@@ -365,6 +578,10 @@ set domain_roots [dict create \
   clk_core [list [$pad_pin getNet]] \
   clk_afe [lmap pin [get_pins {u_core/u_test_clock/u_afe_mux*/u_cell/X}] {[sta::sta_to_db_pin $pin] getNet}] \
   clk_sdram [list [[sta::sta_to_db_pin [get_pins u_core/u_test_clock/u_sdram_mux/u_cell/X]] getNet]]]
+# The test clock counter is a branch of six flip-flops at the spine's end. It
+# is delayed last, against the final latest register, because the latest
+# moves while the passes run.
+set ::skip_counter 1
 dict for {clock nets} $domain_roots {
   for {set pass 0} {$pass < 4} {incr pass} {
     set ::balance_cells 0
@@ -377,6 +594,34 @@ dict for {clock nets} $domain_roots {
     if {$::balance_cells == 0} break
   }
 }
+
+set ::skip_counter 0
+set ::branch_latest [dict create]
+set ::balance_cells 0
+set counter_input [[lindex $spine_buffers 1] findITerm A]
+set counter_latest [latest_below [[[lindex $spine_buffers 1] findITerm X] getNet]]
+set ::skip_counter 1
+set ::branch_latest [dict create]
+set core_latest [latest_below [$pad_pin getNet]]
+if {$core_latest - 0.1 - $counter_latest > $::balance_step} {
+  delay_input $counter_input [expr {$core_latest - 0.1 - $counter_latest}]
+}
+puts [format "test clock counter at %.3f ns against clk_core at %.3f ns, %d delay cells" $counter_latest $core_latest $::balance_cells]
+
+# SDRAM clock against the core clock
+# Every path between clk_core and clk_sdram is synchronous, so the latest
+# clk_sdram register should land with the latest clk_core register. The divider
+# register is a node of the clk_sdram tree, not a sink of clk_core, so its own
+# clock pin takes the difference.
+set ::branch_latest [dict create]
+set core_latest [latest_below [$pad_pin getNet]]
+set sdram_latest [latest_below [lindex [dict get $domain_roots clk_sdram] 0]]
+set ::balance_cells 0
+if {$core_latest - $sdram_latest > $::balance_step} {
+  delay_input [sta::sta_to_db_pin [get_pins {u_core/u_test_clock/u_divider/toggle_q$_DFF_PN0_/CLK}]] [expr {$core_latest - $sdram_latest}]
+}
+puts [format "clk_sdram latest register at %.3f ns against clk_core at %.3f ns, %d cells at the divider" \
+  $sdram_latest $core_latest $::balance_cells]
 detailed_placement
 estimate_parasitics -placement
 

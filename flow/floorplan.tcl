@@ -14,12 +14,14 @@ remove_buffers
 unset_dont_touch [get_cells u_core/u_test_clock/u_divider/u_out]
 
 # Die size
-# The die is the larger of the pad-limited ring and a core at 52% utilization
-# after SRAM halos, plus the band between core and pads, which holds the two
-# supply rings. The cells are counted as the scan step will leave them, every
-# flop in its scan version. Every pad keeps 2 um of I/O filler to each
-# neighbour, because some of the kit's supply pads break its rules where they
-# abut another pad.
+# The outline was fixed at RTL freeze from the frozen netlist: a core at 52%
+# utilization after SRAM halos needed 2030 um, more than the pad-limited ring,
+# so the die is 2772 um square. The side is a constant so that a later netlist
+# cannot move the outline. The cells are still counted, every flop in its scan
+# version, and the utilization is printed beside it. Every pad keeps 2 um of
+# I/O filler to each neighbour, because some of the kit's supply pads break its
+# rules where they abut another pad.
+set die_side 2772.0
 set pads_per_side 25
 set pad_width 80.0
 set pad_depth 180.0
@@ -47,13 +49,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set ring_side [expr {2 * ($pad_offset + $pad_depth) + $pads_per_side * $pad_width + ($pads_per_side + 1) * $pad_gap}]
-set core_needed [expr {sqrt($sram_area + $cell_area / 0.52)}]
-# A core-limited side is rounded up to 10 um.
-set core_side [expr {max($ring_side - 2 * ($pad_offset + $pad_depth + $core_margin), 10 * ceil($core_needed / 10))}]
-set die_side [expr {$core_side + 2 * ($pad_offset + $pad_depth + $core_margin)}]
+set core_side [expr {$die_side - 2 * ($pad_offset + $pad_depth + $core_margin)}]
 puts [format "Cells %.0f um2, SRAMs with halos %.0f um2" $cell_area $sram_area]
-puts [format "Pad-limited die %.1f um, core at 52%% %.1f um, die %.1f um, core %.1f um" \
-  $ring_side $core_needed $die_side $core_side]
+puts [format "Pad-limited die %.1f um, die %.1f um, core %.1f um, utilization after halos %.1f%%" \
+  $ring_side $die_side $core_side [expr {100.0 * $cell_area / ($core_side * $core_side - $sram_area)}]]
 
 set core_low [expr {$pad_offset + $pad_depth + $core_margin}]
 set core_high [expr {$core_low + $core_side}]

@@ -12,13 +12,14 @@ CHECK_TIMEOUT  ?= 3600
 CHECK_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -exit -threads 4
 
-.PHONY: own-checks scan-sim bist-sim scan-chains clock-report hold-buffers shift-ir tm2-spacing clock-slew
+.PHONY: own-checks scan-sim bist-sim scan-chains floorplan-final clock-report hold-buffers shift-ir tm2-spacing clock-slew
 
 own-checks:
 	scripts/run_checks.sh \
 	  scan-sim     "$(CHECK_MAKE) scan-sim NETLIST=$(NETLIST)" \
 	  bist-sim     "$(CHECK_MAKE) bist-sim NETLIST=$(NETLIST)" \
 	  scan-chains  "$(CHECK_MAKE) scan-chains DB=$(DB)" \
+	  floorplan    "$(CHECK_MAKE) floorplan-final DB=$(DB)" \
 	  clock-report "$(CHECK_MAKE) clock-report DB=$(DB)" \
 	  hold-buffers "$(CHECK_MAKE) hold-buffers DB=$(DB)" \
 	  shift-ir     "$(CHECK_MAKE) shift-ir DB=$(DB)" \
@@ -42,6 +43,14 @@ scan-chains:
 	grep -E "chain|scan flops" $(CHECKS_DIR)/scan_chains.log
 	! grep -qE "^FAIL .*(chain|scan flops)" $(CHECKS_DIR)/scan_chains.log
 	grep -q "^ok   16 chains" $(CHECKS_DIR)/scan_chains.log
+
+# The floorplan check on the routed layout: routing layers, keep-outs, pads,
+# SRAMs, supplies and TopMetal2 spacing
+floorplan-final:
+	mkdir -p $(CHECKS_DIR)
+	DB=$(DB) $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan.log 2>&1; status=$$?; \
+	grep -E "^(ok|FAIL|info|FLOORPLAN)" $(CHECKS_DIR)/floorplan.log; \
+	grep -q "^FLOORPLAN CHECK PASS" $(CHECKS_DIR)/floorplan.log && [ $$status -eq 0 ]
 
 # Insertion delay and skew per domain, each mode at each corner
 clock-report:

@@ -18,7 +18,13 @@ set_propagated_clock [all_clocks]
 # Sinks
 # Every register and SRAM clock pin, grouped by the clock that reaches it.
 # Latency is the arrival at the pin less the clock's own edge, so that a
-# staggered shift clock counts from its own edge at the clk_core pad.
+# staggered shift clock counts from its own edge at the clk_core pad. The
+# divider's register is a node of the clk_sdram tree, whose only data path is
+# to itself, so it is listed on its own and is no sink of clk_core.
+set divider_pin [get_pins {u_core/u_test_clock/u_divider/toggle_q$_DFF_PN0_/CLK}]
+if {[llength $divider_pin] != 1} {
+  check_fail CLOCK "the divider register is missing"
+}
 set pins [all_registers -clock_pins]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -28,6 +34,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set sinks [dict create]
 set foreign 0
 foreach pin [lsort -unique $pins] {
+  if {[get_full_name $pin] eq [get_full_name $divider_pin]} continue
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
     continue
@@ -58,16 +65,21 @@ if {[dict size $sinks] == 0} {
 }
 
 # Per domain
+# Skew is the latest less the earliest late arrival over a domain's sinks, so
+# that the derate on the shared trunk counts once. The spread from the
+# earliest early arrival to the latest late one is printed beside it.
 puts "mode $mode, corner $corner, parasitics $source"
-puts [format "%-12s %6s %9s %9s %7s  %s" domain sinks "min (ns)" "max (ns)" "skew" "latest sink"]
+puts [format "%-12s %6s %9s %9s %7s %7s  %s" domain sinks "min (ns)" "max (ns)" "skew" "spread" "latest sink"]
 set failures 0
 dict for {clock members} $sinks {
-  set earliest [lindex [lsort -real -index 0 $members] 0]
-  set latest [lindex [lsort -real -index 1 $members] end]
-  set low [lindex $earliest 0]
+  set by_late [lsort -real -index 1 $members]
+  set earliest [lindex $by_late 0]
+  set latest [lindex $by_late end]
+  set low [lindex $earliest 1]
   set high [lindex $latest 1]
   set skew [expr {$high - $low}]
-  puts [format "%-12s %6d %9.3f %9.3f %7.3f  %s" $clock [llength $members] $low $high $skew [lindex $latest 2]]
+  set spread [expr {$high - [lindex [lsort -real -index 0 $members] 0 0]}]
+  puts [format "%-12s %6d %9.3f %9.3f %7.3f %7.3f  %s" $clock [llength $members] $low $high $skew $spread [lindex $latest 2]]
   if {$corner eq "slow" && $high > $insertion_limit} {
     puts [format "FAIL %s insertion %.3f ns over %.1f ns at %s" $clock $high $insertion_limit [lindex $latest 2]]
     incr failures
@@ -78,6 +90,10 @@ dict for {clock members} $sinks {
   }
   puts "FIGURE clock_insertion_${clock}_${mode}_${corner}_ns [format %.3f $high]"
   puts "FIGURE clock_skew_${clock}_${mode}_${corner}_ns [format %.3f $skew]"
+  puts "FIGURE clock_spread_${clock}_${mode}_${corner}_ns [format %.3f $spread]"
+}
+if {[llength [get_property $divider_pin clocks]] > 0} {
+  puts [format "divider register clock pin at %.3f ns (late)" [get_property $divider_pin arrival_max_rise]]
 }
 
 # Forwarded clocks at their pins, for the board

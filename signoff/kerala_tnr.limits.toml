@@ -2,6 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
+# Planned size from the synthesis at five chroma taps (63,400 logic cells)
 cells = 64000
 
 [[corner]]
@@ -23,8 +24,11 @@ rc = "min"
 # 2% at 1.25 times the workload power
 ir_drop_pct = 1.6
 
+# Signals route on Metal1 to Metal5. The routing check counts ports as
+# signal wiring, and this chip's ports are its bond pads on TopMetal2, so the
+# signal layer limit is held by the project's own check of the routed wiring
+# and is not set here.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -96,13 +100,15 @@ driver = "sg13g2_buf_4"
 load_ff = 10000
 
 # SDRAM data
+# The memory drives these lines in a read. No core cell can stand for its
+# output driver behind the board load, so no driver is named here, and the
+# read edge at the pad is set in the SDC from the memory's output slew.
 [[timing.port]]
 name = "sdram_dq*"
 modes = ["func", "bist"]
 input_ns = [0.0, 8.3]
 output_ns = [0.0, 7.5]
 against = "pin"
-driver = "sg13g2_buf_4"
 load_ff = 10000
 
 # SDRAM address and command
@@ -144,11 +150,16 @@ against = "pin"
 driver = "sg13g2_buf_4"
 load_ff = 5000
 
-# Electrical only: clocks, reset, test pins, and every port in shift mode
+# Electrical only: the drivers of every input-only pin, clocks included
+[[timing.port]]
+name = ["afe_clk", "afe*_d*", "clk_core", "rst_n", "test_mode", "scan_en", "spi_sclk", "spi_cs_n", "spi_mosi"]
+modes = ["func", "shift", "bist"]
+driver = "sg13g2_buf_4"
+
+# Electrical only: the board load on every pin, in every mode
 [[timing.port]]
 name = "*"
 modes = ["func", "shift", "bist"]
-driver = "sg13g2_buf_4"
 load_ff = 10000
 
 [[goal]]
@@ -159,3 +170,9 @@ min = 0.98
 [[goal]]
 figure = "bench_latency_over_line"
 max = 95
+
+# Outline fixed at RTL freeze: 2772 um square, core-limited at 52% utilization
+# after SRAM halos
+[[goal]]
+figure = "die_area_um2"
+max = 7683984
