@@ -55,9 +55,16 @@ proc tester_pins {clock inputs outputs} {
 
 tester_pins clk_shift0 {afe0_d[0] afe0_d[1] afe0_d[2] afe0_d[3]} {vout0_d[0] vout0_d[1] vout0_d[2] vout0_d[3]}
 tester_pins clk_shift1 {afe0_d[4] afe0_d[5] afe0_d[6] afe0_d[7] afe0_d[8] afe0_d[9]} {vout0_d[4] vout0_d[5] vout0_d[6] vout0_d[7]}
-tester_pins clk_shift2 {afe1_d[0] afe1_d[1] afe1_d[2] afe1_d[3] afe1_d[8] afe1_d[9] sdram_dq[*] spi_sclk spi_cs_n spi_mosi} \
+tester_pins clk_shift2 {afe1_d[0] afe1_d[1] afe1_d[2] afe1_d[3] afe1_d[8] afe1_d[9] spi_sclk spi_cs_n spi_mosi} \
   {vout1_d[0] vout1_d[1] vout1_d[2] vout1_d[3] sdram_dq[*] sdram_dqm[*] sdram_cke sdram_a[*] sdram_ba[*] sdram_cs_n sdram_ras_n sdram_cas_n sdram_we_n spi_miso}
 tester_pins clk_shift3 {afe1_d[4] afe1_d[5] afe1_d[6] afe1_d[7]} {vout1_d[4] vout1_d[5] vout1_d[6] vout1_d[7]}
+
+# SDRAM data in
+# These pads feed the PHY's read registers directly, whose clock arrives about
+# 3.5 ns after group 2's edge, so the tester drives them 4 to 6 ns after that
+# edge rather than within 2 ns. They matter only in capture.
+set_input_delay -clock clk_shift2 -max 6.0 [get_ports {sdram_dq[*]}]
+set_input_delay -clock clk_shift2 -min 4.0 [get_ports {sdram_dq[*]}]
 
 # Scan enable
 # scan_en reaches every group and is timed against the test clock itself. The

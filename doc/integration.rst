@@ -67,3 +67,38 @@ The core supply (VDD, VSS) reaches the grid only through the eight core supply
 pads: one pair on the west side, two pairs on the north side and one pair on
 the south side. The east side carries I/O supply only, so the board must not
 rely on it for core current.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into ``build/kerala_tnr/handoff/`` from
+the final database of the closing run. None of them is kept in the repository.
+
+==============================  =======================================  =============================================
+View                            Written by                               Checked against
+==============================  =======================================  =============================================
+``final.gds``                   ``flow/stream.sh`` (kit layouts, seal    sign-off DRC with the density rules, and LVS
+                                ring, ``flow/fill.py``)                  of its extraction against the database's nets
+``final_lvs.v``                 ``flow/finish.tcl``                      written from the same database as the GDS,
+                                                                         with supply pins; not compared separately
+``kerala_tnr.v``                ``flow/handoff.tcl``                     sign-off equivalence with the synthesized
+                                                                         netlist, gate simulation of the bench
+``kerala_tnr.lef``              ``flow/handoff.tcl``                     the database's outline and pads (abstract
+                                                                         only, for the package and board tools)
+``kerala_tnr_<corner>.lib``     ``flow/handoff.tcl``, one session per    sign-off timing of ``func`` at the same corner
+                                corner, from ``func.sdc`` without the
+                                board's driver
+``kerala_tnr_<corner>.spef``    ``flow/extract_corner.tcl`` (slow and    sign-off's own extraction
+                                fast, capacitance scaled 1.12 and
+                                0.88) and ``flow/extract.tcl`` (typ)
+``func.sdc``, ``bist.sdc``,     ``constraints/``                         sign-off's ``sdc`` and ``constrained`` checks
+``shift.sdc``
+==============================  =======================================  =============================================
+
+The SRAMs have no layout-extracted timing. Every figure that crosses an SRAM
+(read and write paths, BIST, the SRAM clock pins' slew and their power) rests
+on the kit's Liberty views of the memories, which are given at the slow,
+typical and fast corners. The fast view is characterized at -55 C where the
+cells' is at -40 C, so fast-corner hold at the SRAM pins is read with that
+difference.
+

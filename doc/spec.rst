@@ -534,6 +534,13 @@ That is 5120 operations, about 43 us. The sequencer broadcasts address, data
 and the expected value. The comparator beside each macro checks its registered
 read data and keeps one sticky fail bit, which the sequencer collects.
 
+A run has a fixed length, so a tester can read the result at a known time.
+Count the rising edges of ``clk_core`` from the first one that samples the 24th
+rising edge of ``spi_sclk`` in the accepted start. When neither lane had a
+stream running at the start, a read of ``STATUS`` whose 8th rising ``spi_sclk``
+edge is first sampled 5129 edges or more later shows BIST done and not busy,
+and an earlier read shows it busy.
+
 A start (``BIST_CONTROL``) is accepted only while both lanes are in soft reset,
 otherwise it is refused and ``STATUS.bist_refused`` is set. From an accepted
 start until the last ``A_BIST_EN`` change has completed, both lanes are held in

@@ -1,6 +1,6 @@
 # Hand-off views of the routed chip: abstract LEF, or one corner's timing model
 
-set build build/kerala_tnr
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/kerala_tnr"}]
 set out $build/handoff
 file mkdir $out
 read_db $build/final.odb
@@ -27,8 +27,23 @@ foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM
   read_liberty $sram_views/lib/${sram}_$srams.lib
 }
 
-read_sdc constraints/func.sdc
-if {[file exists $build/final.spef]} {
-  read_spef $build/final.spef
+# The model is written without the board's driver on the inputs, so that the
+# integrator's own driver is not counted twice.
+set sdc_in [open constraints/func.sdc]
+set sdc_out [open $out/func_no_driver.sdc w]
+foreach line [split [read $sdc_in] \n] {
+  if {![regexp {^\s*(set_driving_cell|set_input_transition)} $line]} {
+    puts $sdc_out $line
+  }
 }
+close $sdc_in
+close $sdc_out
+read_sdc $out/func_no_driver.sdc
+file delete $out/func_no_driver.sdc
+
+set spef [dict get {slow final_slow.spef typ final.spef fast final_fast.spef} $corner]
+if {![file exists $build/$spef]} {
+  error "$build/$spef is missing"
+}
+read_spef $build/$spef
 write_timing_model -library_name kerala_tnr_$cells $out/kerala_tnr_$cells.lib

@@ -9,10 +9,14 @@ CHECK_MODES    ?= func shift bist
 CHECK_CORNERS  ?= slow typ fast
 CHECK_SDC_DIR  ?= constraints
 CHECK_TIMEOUT  ?= 3600
+SIGNOFF_DIR    ?= build/signoff/kerala_tnr
+BOARD_DIR      ?= build/board
+SIGNOFF_RUN    ?= F3
+LAYOUT_RUN     ?= R3
 CHECK_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -exit -threads 4
 
-.PHONY: own-checks scan-sim bist-sim scan-chains floorplan-final clock-report hold-buffers shift-ir tm2-spacing clock-slew
+.PHONY: own-checks board-timing results-tables scan-sim bist-sim scan-chains floorplan-final clock-report hold-buffers shift-ir tm2-spacing clock-slew
 
 own-checks:
 	scripts/run_checks.sh \
@@ -24,7 +28,8 @@ own-checks:
 	  hold-buffers "$(CHECK_MAKE) hold-buffers DB=$(DB)" \
 	  shift-ir     "$(CHECK_MAKE) shift-ir DB=$(DB)" \
 	  tm2-spacing  "$(CHECK_MAKE) tm2-spacing GDS=$(GDS)" \
-	  clock-slew   "$(CHECK_MAKE) clock-slew DB=$(DB)"
+	  clock-slew   "$(CHECK_MAKE) clock-slew DB=$(DB)" \
+	  board-timing "$(CHECK_MAKE) board-timing DB=$(DB)"
 
 # Scan shift and capture through the 16 chains; writes the shift activity
 scan-sim:
@@ -94,3 +99,21 @@ clock-slew:
 	  done; \
 	done; \
 	exit $$failed
+
+# Timing at the pins for the board and the tester, each mode at both corners
+board-timing:
+	mkdir -p $(BOARD_DIR)
+	failed=0; \
+	for mode in func shift bist; do \
+	  for corner in slow fast; do \
+	    log=$(BOARD_DIR)/$${mode}_$${corner}.log; \
+	    MODE=$$mode CORNER=$$corner DB=$(DB) SPEF_DIR=$(SIGNOFF_DIR)/parasitics $(CHECK_OPENROAD) scripts/board_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep -E "^(FAIL|note|BOARD TIMING)" $$log || { tail -5 $$log; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+# Tables for doc/pinout.rst and doc/results.rst, after board-timing, own-checks and a full sign-off run
+results-tables:
+	$(PYTHON) scripts/results_tables.py --board $(BOARD_DIR) --run $(LAYOUT_RUN) --commit $$(git rev-parse --short HEAD) > $(BOARD_DIR)/pinout_tables.rst
+	$(PYTHON) scripts/results_tables.py --signoff $(SIGNOFF_DIR) --checks $(CHECKS_DIR) --run $(SIGNOFF_RUN) --checks-run $(LAYOUT_RUN) --commit $$(git rev-parse --short HEAD) > $(BOARD_DIR)/results_tables.rst

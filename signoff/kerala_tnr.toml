@@ -104,8 +104,9 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The limits give no budgets for shift mode, where the tester drives and strobes
-# every scan pin within 2 ns of its group's shift edge, and scan_en 4 to 6 ns
-# after the test clock's edge (constraints/shift.sdc).
+# every scan pin within 2 ns of its group's shift edge, sdram_dq 4 to 6 ns after
+# group 2's edge, and scan_en 4 to 6 ns after the test clock's edge
+# (constraints/shift.sdc).
 [[timing.port]]
 name = "afe*_d*"
 modes = ["shift"]
@@ -119,7 +120,7 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = "sdram_dq*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [4.0, 6.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
