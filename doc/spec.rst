@@ -825,3 +825,27 @@ SRAMs' Metal4 supply pins to TopMetal1. TopMetal2 lines wider than 5 um keep
 the ring included. The static drop must stay within 24 mV (2%) on each rail at
 1.25 times the functional workload and at 1.25 times the shift power. The chip
 is flat, so the whole budget is its own.
+
+Revisions since RTL freeze
+--------------------------
+
+The RTL has not changed since the freeze (commit 369938d). The changes below
+are to the constraints, the physical design and this specification.
+
+==========  ===================================================================
+Commit      Change
+==========  ===================================================================
+9681803     Metal1 rails stop 1 um short of every SRAM; the spine on the
+            default wire rule; SDRAM output delay chains; corner-true ECO
+            rounds.
+c74dac8     The tester drives ``scan_en`` 4 to 6 ns after the test clock
+            edge.
+5a35183     Designed clock distribution (`Clock distribution`_), with skew
+            taken between late arrivals and the divider's register out of the
+            sinks. ``sdram_dq`` takes the memory's read edge by
+            ``set_input_transition`` in place of a driver cell. The outline is
+            a constant of ``flow/floorplan.tcl``.
+f2248e5     The tester drives ``sdram_dq`` 4 to 6 ns after group 2's edge in
+            test mode.
+==========  ===================================================================
+
