@@ -555,8 +555,9 @@ Legal configurations
 ``ACTIVE_LENGTH`` (``A``) is a multiple of 32 from 32 to 1536.
 ``ACTIVE_LINES`` is 1 to 1023. A frame has at least four lines that are not
 active, so that the write-back of a frame's last line completes before the next
-frame requests its first reference. ``BURST_START + BURST_LENGTH <=
-ACTIVE_START`` and ``HSYNC_MIN < VSYNC_MIN``.
+frame requests its first reference. ``BURST_LENGTH`` is at least 1, because
+every active line needs a burst to lock its chroma phase to, and
+``BURST_START + BURST_LENGTH <= ACTIVE_START`` and ``HSYNC_MIN < VSYNC_MIN``.
 
 With the AFE clock at ``f_afe`` a lane's line of ``H`` sample clocks is legal
 only if all three bounds hold:

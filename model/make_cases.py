@@ -108,6 +108,13 @@ def build_cases():
     rotated = replace(narrow_config, hue=0xF800)
     adjusted = replace(wide_config, comb_threshold=24, luma_gain=86, chroma_gain=120)
 
+    # The workload's filter settings on short lines at the fastest sample clock, where the status
+    # counters fill within a dozen frames
+    short_lines = dict(line_length=116, active_start=20, active_length=32, active_lines=32, burst_start=2,
+                       burst_length=16)
+    short = replace(busy, **short_lines)
+    short_other = replace(busy_other, **short_lines)
+
     return [
         Case("workload", (
             Lane(busy, 20, moving_pattern(64, 2, 40, 0.0, harmonic=25), phase=0.6, noise=24.0, seed=11),
@@ -132,6 +139,10 @@ def build_cases():
             Lane(rotated, 20, moving_pattern(64, 1, 120, 0.8), phase=1.7, noise=4.0, seed=41, lead_lines=4),
             Lane(adjusted, 10, moving_pattern(256, -1, 90, 2.9, vertical=30), phase=2.6, noise=4.0, seed=42)),
             frames=4),
+        Case("short", (
+            Lane(short, 36, moving_pattern(32, 1, 24, 0.5, vertical=20), phase=1.9, noise=3.0, seed=51),
+            Lane(short_other, 36, moving_pattern(32, -1, 20, 2.4, vertical=16), phase=4.4, noise=3.0, seed=52)),
+            frames=12, afe_period_ps=8333),
     ]
 
 

@@ -9,6 +9,8 @@ module kerala_tnr_tb;
   localparam int RULE_ANY           = 5;
   localparam int RULE_NONE          = 6;
 
+  localparam int BIST_CYCLES = 5129;
+
   localparam logic [6:0] CHIP_ID          = 7'h00;
   localparam logic [6:0] CONTROL          = 7'h01;
   localparam logic [6:0] STATUS           = 7'h02;
@@ -62,6 +64,8 @@ module kerala_tnr_tb;
 
   int afe_edge;
   longint core_cycles;
+  int spi_rises;
+  longint spi_rise_edge [1:24];
 
   int line_event [0:1];
   int line_edge [0:1];
@@ -236,6 +240,18 @@ module kerala_tnr_tb;
     core_cycles++;
   end
 
+  // The core clock edge that first samples each rising spi_sclk edge of a frame
+  always @(negedge spi_cs_n) begin
+    spi_rises = 0;
+  end
+
+  always @(posedge spi_sclk) begin
+    if (!spi_cs_n && spi_rises < 24) begin
+      spi_rises++;
+      spi_rise_edge[spi_rises] = core_cycles + 1;
+    end
+  end
+
   // Reporting
   task automatic report(input string text);
     errors++;
@@ -357,6 +373,33 @@ module kerala_tnr_tb;
     u_spi.read(address, value);
   endtask
 
+  // Waits until a frame started now has its rising spi_sclk edge rise_ns into
+  // the frame halfway between two core clock edges
+  task automatic align_spi_frame(input real rise_ns);
+    real into_period;
+    @(posedge clk_core);
+    into_period = rise_ns - $floor(rise_ns / core_period) * core_period;
+    #(core_period / 2.0 - into_period + (into_period > core_period / 2.0 ? core_period : 0.0));
+  endtask
+
+  // A read of STATUS whose 8th rising spi_sclk edge, 1500 ns into the frame,
+  // is first sampled by core clock edge clock_edge
+  task automatic read_status_on_edge(input longint clock_edge, output logic [15:0] value);
+    realtime start;
+    @(posedge clk_core);
+    #0.1;
+    start = $realtime - 0.1 + real'(clock_edge - core_cycles) * core_period - core_period / 2.0 - 1500.0;
+    if (start < $realtime || u_spi.busy) begin
+      report($sformatf("a read cannot reach core clock edge %0d", clock_edge));
+    end else begin
+      #(start - $realtime);
+    end
+    read_register(STATUS, value);
+    if (spi_rise_edge[8] != clock_edge) begin
+      report($sformatf("read of STATUS sampled on core clock edge %0d, meant for %0d", spi_rise_edge[8], clock_edge));
+    end
+  endtask
+
   task automatic expect_register(input logic [6:0] address, input logic [15:0] mask, input logic [15:0] expected, input string what);
     logic [15:0] value;
     read_register(address, value);
@@ -421,9 +464,16 @@ module kerala_tnr_tb;
     u_video1.set_limits(lane_register(1, LIMIT) & 255, lane_register(1, LIMIT) >> 8);
   endtask
 
-  task automatic write_case_registers();
+  // A case that follows another may write only the registers it changes
+  task automatic write_case_registers(input bit changes_only = 0);
+    logic [6:0] address;
+    logic [15:0] value;
     for (int i = 0; i < 256 && case_writes[i] != 24'hFFFFFF; i++) begin
-      write_register(case_writes[i][22:16], case_writes[i][15:0]);
+      address = case_writes[i][22:16];
+      value = case_writes[i][15:0];
+      if (!changes_only || shadow[address] != (value & register_mask(address))) begin
+        write_register(address, value);
+      end
     end
     index_streams();
     wait_geometry();
@@ -710,6 +760,7 @@ module kerala_tnr_tb;
     realtime start;
     realtime done;
     bit busy_seen;
+    longint start_edge;
     load_case("still");
     watchdog_us = 900.0;
     check_scan_flush();
@@ -726,8 +777,10 @@ module kerala_tnr_tb;
     // Accepted with both lanes in soft reset; the BIST hold keeps them in
     // reset after CONTROL clears, while the cameras already run.
     write_register(CONTROL, 16'h0003);
+    align_spi_frame(4700.0);
     write_register(BIST_CONTROL, 16'h0001);
     start = u_spi.commit_time;
+    start_edge = spi_rise_edge[24];
     write_register(CONTROL, 16'h0000);
     u_video0.restart(RULE_NONE);
     u_video1.restart(RULE_NONE);
@@ -739,8 +792,13 @@ module kerala_tnr_tb;
 
     // A second start while BIST runs is ignored, so the end does not move
     write_register(BIST_CONTROL, 16'h0001);
-    busy_seen = 0;
-    status = 0;
+
+    // Still busy one core cycle before the run's length has passed
+    read_status_on_edge(start_edge + BIST_CYCLES - 1, status);
+    if (status[9:8] != 2'b01) begin
+      report($sformatf("BIST busy and done %b one core cycle before the run's length has passed", status[9:8]));
+    end
+    busy_seen = status[8];
     while (!status[9]) begin
       read_register(STATUS, status);
       busy_seen = busy_seen | status[8];
@@ -766,6 +824,18 @@ module kerala_tnr_tb;
     expect_lines(0, 3 * info[8]);
     expect_lines(1, 3 * info[9]);
     expect_clean_counters();
+
+    // A second run, from both lanes in reset with their streams stopped,
+    // shows done as soon as its length has passed
+    write_register(CONTROL, 16'h0003);
+    align_spi_frame(4700.0);
+    write_register(BIST_CONTROL, 16'h0001);
+    start_edge = spi_rise_edge[24];
+    read_status_on_edge(start_edge + BIST_CYCLES, status);
+    if (status[11:8] != 4'b0010) begin
+      report($sformatf("STATUS[11:8] %b when a second BIST run's length has passed, expected done alone", status[11:8]));
+    end
+    expect_register(BIST_RESULT, 16'h03FF, 16'h0000, "every memory passes again");
   endtask
 
   // Scan shift from reset with every scan input low. After more shift clocks
@@ -979,7 +1049,7 @@ module kerala_tnr_tb;
     logic [15:0] late;
     logic [15:0] dropped;
     load_case("workload");
-    watchdog_us = 900.0;
+    watchdog_us = 1500.0;
     assert_reset(200.0);
     write_register(REFRESH_INTERVAL, 16'd6);
     write_case_registers();
@@ -1002,6 +1072,7 @@ module kerala_tnr_tb;
     expect_register(STATUS, 16'h3000, 16'h0000, "no underflow");
 
     check_cut_frame_cancel();
+    check_late_saturation();
   endtask
 
   // With a refresh owed every second SDRAM cycle no stream is served, so each
@@ -1038,6 +1109,38 @@ module kerala_tnr_tb;
       report($sformatf("lane 1 drop count %0d while line 0 after a cut frame is encoded, expected %0d", later[15:8],
                        earlier[15:8] + 8'd1));
     end
+  endtask
+
+  // Short lines at the fastest sample clock, with a refresh owed every ten
+  // SDRAM cycles. Most reference reads of both lanes come late, while every
+  // write-back is still served and the frames stay filtered, so each late
+  // count passes 255 within the case and must stop there.
+  task automatic check_late_saturation();
+    logic [15:0] late;
+    write_register(CONTROL, 16'h0003);
+    u_source0.stop();
+    u_source1.stop();
+    write_register(REFRESH_INTERVAL, 16'd10);
+    load_case("short");
+    write_case_registers(1);
+    release_lanes();
+    u_video0.restart(RULE_LIMIT);
+    u_video1.restart(RULE_LIMIT);
+    u_video0.set_rule(0, RULE_PASS);
+    u_video1.set_rule(0, RULE_PASS);
+    start_streams();
+
+    wait_line(0, 3, 0);
+    read_register(LATE_COUNT, late);
+    if (late[7:0] == 8'h00 || late[7:0] == 8'hFF || late[15:8] == 8'h00 || late[15:8] == 8'hFF) begin
+      report($sformatf("late counts %0d and %0d after two filtered frames of short lines", late[7:0], late[15:8]));
+    end
+
+    wait_streams_end();
+    expect_lines(0, info[7] * info[8]);
+    expect_lines(1, info[7] * info[9]);
+    expect_register(LATE_COUNT, 16'hFFFF, 16'hFFFF, "both late counts stopped at 255");
+    expect_register(DROP_COUNT, 16'hFFFF, 16'h0000, "no write-back dropped on short lines");
   endtask
 
   task automatic reset_shadow();
@@ -1144,6 +1247,7 @@ module kerala_tnr_tb;
   initial begin
     errors = 0;
     messages = 0;
+    spi_rises = 0;
     u_video0.name = "video0";
     u_video1.name = "video1";
     rst_n = 1;
