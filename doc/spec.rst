@@ -747,7 +747,7 @@ itself. ``scripts/clock_report.tcl`` gives insertion and skew per domain, mode
 and corner by this definition, and prints the spread from the earliest early
 arrival to the latest late one beside it.
 
-``clk_core`` is built in four parts:
+``clk_core`` is built in four parts and rebalanced once routed:
 
 Spine
   The pad's output runs east along the south band, then north through the
@@ -775,6 +775,15 @@ Balancing
   branch whose latest sink is more than 0.2 ns ahead of the domain's latest
   gets delay cells at its input. An early tap is delayed as a whole, so the
   distribution's taps match in arrival.
+
+Routed rebalance
+  Routing moves whole branches by up to 0.4 ns from the placement estimate
+  (R3). After detailed routing, ``flow/eco_clock.tcl`` times each branch with
+  the routed parasitics scaled to the slow corner and brings ``clk_core`` and
+  ``clk_afe`` into a window that ends at 3.40 ns and is 0.5 ns wide, which
+  leaves 0.1 ns for the other corners. It removes balance cells from branches
+  that end late, where the branch still ends inside the window without them,
+  and puts delay cells ahead of branches and single sinks that end early.
 
 The other clocks follow from the same structure:
 
@@ -848,5 +857,8 @@ c74dac8     The tester drives ``scan_en`` 4 to 6 ns after the test clock
             a constant of ``flow/floorplan.tcl``.
 f2248e5     The tester drives ``sdram_dq`` 4 to 6 ns after group 2's edge in
             test mode.
+67d185e     A clock rebalance round after detailed routing, and a last ECO
+            round in shift mode at the slow corner for slew, capacitance,
+            fanout and the test-mode reset.
 ==========  ===================================================================
 

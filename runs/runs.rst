@@ -91,3 +91,43 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      - 0 (kit deck, density)
      -
      - ``signoff-2.rst``
+   * - T3
+     - 5a35183
+     - clock tree trials on R2's placement
+     - latest clk_core 3.87 ns (estimate)
+     -
+     -
+     -
+     -
+     -
+     - ``cts-3.rst``
+   * - R3
+     - 5a35183
+     - detailed route, ECO rounds, GDS
+     - -0.017 at global route
+     -
+     - -0.069 at global route
+     - 0
+     - 0 (router)
+     -
+     - ``route-3.rst``
+   * - F3
+     - 5a35183
+     - full sign-off of R3, stopped before DRC
+     - shift -1.318 (rst_n); func +1.43
+     -
+     - +0.108 (shift, fast)
+     -
+     - not reached
+     -
+     - ``route-3.rst``
+   * - T4
+     - 5a35183
+     - clock rebalance on R3's routed database
+     - clk_core 2.90 to 3.53 ns
+     -
+     -
+     -
+     -
+     -
+     - ``clock-eco-4.rst``
