@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, again later for the cases listed from S1 on, and
-the clock distribution of the closure work (rows C1 to C8) with only the
-requirements and the clock plan.
+The plan was reviewed before design work from the requirements and the plan
+alone, again later for the cases listed from S1 on, and the clock
+distribution of the closure work (rows C1 to C8) from the requirements and the
+clock plan alone.
 Each row gives the failing case, its severity, what changed in the plan or the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=still`` and so on).

@@ -1,5 +1,5 @@
 # Last ECO round, one corner a session: slews and hold at the slow corner, then
-# clock-net fanout and SDRAM output hold at the fast one
+# clock-net fanout and the hold of the SDRAM and video outputs at the fast one
 
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/kerala_tnr"}]
 read_db $::env(ECO_INPUT)
@@ -32,9 +32,11 @@ proc path_slack {delay args} {
   return $slack
 }
 
-# Pad inputs of the SDRAM outputs
+# Pad inputs of the outputs timed against a forwarded clock
+# The timing rounds leave these outputs to this round, since repair_timing
+# does not handle a path whose capture clock is the data of another output.
 set pad_inputs {}
-foreach port [get_ports {sdram_dq[*] sdram_dqm[*] sdram_cke sdram_a[*] sdram_ba[*] sdram_*_n}] {
+foreach port [get_ports {sdram_dq[*] sdram_dqm[*] sdram_cke sdram_a[*] sdram_ba[*] sdram_*_n vout0_d[*] vout1_d[*]}] {
   foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
     set pad_name [[$iterm getInst] getName]
   }
@@ -47,7 +49,7 @@ foreach port [get_ports {sdram_dq[*] sdram_dqm[*] sdram_cke sdram_a[*] sdram_ba[
 }
 
 # Setup budget
-# The slow session records each SDRAM pad input's setup slack before its own
+# The slow session records each such pad input's setup slack before its own
 # edits, which leave those paths alone, and the fast session spends it.
 if {$corners eq "slow"} {
   set budget [open $::env(ECO_BUDGET) w]
@@ -161,11 +163,13 @@ foreach net [expr {$corners eq "fast" ? [$block getNets] : {}}] {
 }
 puts "ECO ports: $split clock nets split"
 
-# SDRAM output hold
-# The chains of the placed layout fall short on a few pads once routed. Each
-# gets short delay cells until its hold slack at the fast corner clears the
-# margin, as long as the slow corner's setup slack of the same pad input can
-# pay for them.
+# Output hold against the forwarded clocks
+# The SDRAM chains of the placed layout fall short on a few pads once routed,
+# and the video outputs have no chain: in R4 their forwarded clocks left the
+# pads up to 0.14 ns after the data at the fast corner (run F4t). Each pad
+# input gets short delay cells until its hold slack at the fast corner clears
+# the margin, as long as the slow corner's setup slack of the same pad input
+# can pay for them.
 set added 0
 foreach {port pin} [expr {$corners eq "fast" ? $pad_inputs : {}}] {
   set spare [expr {[dict get $setup_budget [get_full_name $pin]] - 0.15}]
@@ -182,7 +186,7 @@ foreach {port pin} [expr {$corners eq "fast" ? $pad_inputs : {}}] {
     incr added
   }
 }
-puts "ECO ports: $added delay cells"
+puts "ECO ports: $added output delay cells"
 
 # Legalization
 # Unchanged cells are locked, so that only new and resized cells move.

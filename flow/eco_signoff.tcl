@@ -10,12 +10,19 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_mode_constraints shift
 set_propagated_clock [all_clocks]
+# In test mode rst_n reaches every register reset through the buffer chains
+# that placement built for fanout, which differ from layout to layout: 8.91 ns
+# on R3 (run F3), 7.32 ns on R4 (run F4t), against the SDC's 8.0 ns. This round
+# repairs the path against 6.5 ns, so that a layout's chain cannot reach the
+# SDC's bound.
+set_max_delay 6.5 -ignore_clock_latency -from [get_ports rst_n]
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Parasitics
 read_spef [file rootname $::env(ECO_INPUT)]_slow.spef
-
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -32,9 +39,62 @@ remove_fillers
 global_route -start_incremental
 
 # Repairs
-# In test mode rst_n reaches every register reset within 8 ns, through the
-# tree that placement built for fanout.
 repair_design -slew_margin 15 -cap_margin 15
+
+# Slew left by repair_design
+# repair_design leaves some single long nets of weak gates over the limit (R4:
+# an o21ai_1 driving 330 um at 3.49 ns against 2.51 ns) and some SRAM inputs
+# over their 0.595 ns. An SRAM input gets a buffer at its pin, so that the long
+# wire ends on a standard cell's input. Any other net over its limit gets a
+# buffer beside its driver, which then drives the wire.
+set report $build/reports/6_eco_signoff_slew.rpt
+report_check_types -max_slew -violators -digits 3 > $report
+set sram_pins {}
+set weak_nets {}
+set stream [open $report]
+foreach line [split [read $stream] \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+  if {[$inst isBlock]} {
+    lappend sram_pins $iterm
+  } elseif {[lsearch -exact $weak_nets $net] < 0} {
+    lappend weak_nets $net
+  }
+}
+close $stream
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  insert_buffer -load_pins [get_pins [string map {\\/ /} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] \
+    -buffer_cell sg13g2_buf_4 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name slew_pin -net_name slew_pin_net
+}
+set buffered 0
+foreach net $weak_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[string map {\\/ /} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [[$driver getInst] isBlock]} continue
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name slew_net -net_name slew_net_net
+  incr buffered
+}
+puts "ECO sign-off: [llength $sram_pins] SRAM inputs and $buffered nets buffered for slew"
+
 repair_timing -setup -setup_margin 0.1
 
 # Legalization and rerouting, as in the timing rounds

@@ -5,10 +5,14 @@ design = "design.json"
 # The decks take over an hour and a half on this die
 patience = 3
 
+# The flow's build folder; a trial layout elsewhere is judged with -D flow_build=FOLDER
+[vars]
+flow_build = "build/kerala_tnr"
+
 [files]
-synth = "build/kerala_tnr/1_synth.v"
-odb = "build/kerala_tnr/final.odb"
-gds = "build/kerala_tnr/final.gds"
+synth = "$flow_build/1_synth.v"
+odb = "$flow_build/final.odb"
+gds = "$flow_build/final.gds"
 
 # The pad ring's Liberty gives the pads their timing and, in simulation, their models
 [[corner]]
