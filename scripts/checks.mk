@@ -16,7 +16,7 @@ LAYOUT_RUN     ?= R3
 CHECK_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -exit -threads 4
 
-.PHONY: own-checks board-timing results-tables scan-sim bist-sim scan-chains floorplan-final clock-report hold-buffers shift-ir tm2-spacing clock-slew
+.PHONY: own-checks pad-load board-timing results-tables scan-sim bist-sim scan-chains floorplan-final clock-report hold-buffers shift-ir tm2-spacing clock-slew
 
 own-checks:
 	scripts/run_checks.sh \
@@ -29,7 +29,8 @@ own-checks:
 	  shift-ir     "$(CHECK_MAKE) shift-ir DB=$(DB)" \
 	  tm2-spacing  "$(CHECK_MAKE) tm2-spacing GDS=$(GDS)" \
 	  clock-slew   "$(CHECK_MAKE) clock-slew DB=$(DB)" \
-	  board-timing "$(CHECK_MAKE) board-timing DB=$(DB)"
+	  board-timing "$(CHECK_MAKE) board-timing DB=$(DB)" \
+	  pad-load     "$(CHECK_MAKE) pad-load"
 
 # Scan shift and capture through the 16 chains; writes the shift activity
 scan-sim:
@@ -99,6 +100,13 @@ clock-slew:
 	  done; \
 	done; \
 	exit $$failed
+
+# Board load of every output pad within its delay tables' range, per mode and
+# corner (tests/faults/pad_load_over.sed makes it fail)
+PAD_LIBS := $(foreach corner,slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast_1p32V_3p6V_m40C,--lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$(corner).lib)
+PAD_SDC  ?= $(CHECK_SDC_DIR)/func.sdc $(CHECK_SDC_DIR)/shift.sdc $(CHECK_SDC_DIR)/bist.sdc
+pad-load:
+	$(PYTHON) scripts/pad_load.py --rtl rtl/kerala_tnr.sv $(PAD_LIBS) $(PAD_SDC)
 
 # Timing at the pins for the board and the tester, each mode at both corners
 board-timing:
