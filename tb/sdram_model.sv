@@ -154,10 +154,14 @@ module sdram_model (
     clear_banks();
   endtask
 
+  // A gate-level run starts from random register and variable values, so an
+  // edge of the board reset at time zero is no reset and starts nothing
   always @(posedge board_reset_n) begin
-    state = ST_POWERUP;
-    release_cycle = cycle;
-    refreshes_in_init = 0;
+    if ($time > 0) begin
+      state = ST_POWERUP;
+      release_cycle = cycle;
+      refreshes_in_init = 0;
+    end
   end
 
   always @(posedge sdram_clk) begin
