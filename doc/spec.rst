@@ -860,5 +860,8 @@ f2248e5     The tester drives ``sdram_dq`` 4 to 6 ns after group 2's edge in
 67d185e     A clock rebalance round after detailed routing, and a last ECO
             round in shift mode at the slow corner for slew, capacitance,
             fanout and the test-mode reset.
+ea36c2f     The fast ECO round gives the video outputs delay cells for hold
+            against their forwarded clocks, and the last round buffers the
+            nets that repair_design leaves over the slew limit.
 ==========  ===================================================================
 

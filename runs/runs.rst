@@ -131,3 +131,53 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      -
      -
      - ``clock-eco-4.rst``
+   * - R4
+     - 67d185e
+     - full flow from an empty folder, clock rebalance, GDS
+     - +0.003 at global route
+     -
+     - -0.055 at global route
+     - 0
+     - 0 (router)
+     -
+     - ``route-4.rst``
+   * - F4t
+     - 67d185e
+     - sign-off timing groups of R4
+     - +0.187 (func); shift +0.351
+     -
+     - -0.136 (vout0_d, fast)
+     -
+     -
+     -
+     - ``route-4.rst``
+   * - R5
+     - ea36c2f
+     - R4 from the shift ECO round on, new last rounds, GDS
+     - see F5
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     - ``route-5.rst``
+   * - F5
+     - 9e5d670
+     - full sign-off of R5, the closing run
+     - +0.250 (func); shift +0.903
+     -
+     - +0.003 (fast)
+     -
+     - 0 (kit deck, density)
+     -
+     - ``route-5.rst``
+   * - G5
+     - ec57211
+     - bench, coverage, mutants and gate simulation of R5
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``route-5.rst``

@@ -9,59 +9,82 @@ sends 8-bit BT.656-style 4:2:2 to the recorder. The previous frame of both
 channels sits in an external 16-bit SDR SDRAM at 4 bits per pixel. The core runs
 at 120 MHz with ten single-port SRAMs inside a 100-pad ring.
 
-![Routed chip, run R2: the four SRAM strips with their spine gaps inside the 100-pad ring, lane 0 in the south half and lane 1 in the north](doc/images/kerala_tnr_routed.png)
+![Routed chip, run R5: standard cells in green, the four SRAM strips, the supply grid and the clock spine and distribution in red inside the 100-pad ring](doc/images/kerala_tnr_routed.png)
 
-The picture is written by `scripts/layout_picture.py` from the routed database of
-run R2.
+The picture is written by `scripts/layout_picture.py` (`make picture-final`)
+from the final database of run R5. The clock trees and the placement density of
+the same run are in `runs/r5_clock.png` and `runs/r5_density.png`.
 
-The RTL is frozen (specification, section RTL freeze).
+The RTL is frozen (specification, section RTL freeze). Release 1.0 is the
+commit that carries this README.
 
-**The design is not signed off.** Every open item is listed in `signoff/pending`
-with its figure and cause. The largest is the SDRAM read capture under the
-limits' port model (a buffer-4 driver behind 10 pF on the inout). The others
-are small: the last hold misses of tens of picoseconds at the fast corner, one
-long net's slew, one port-register skew, and the clock trees' insertion and
-skew against the specification's 3.5 ns and 0.6 ns. One row starts with
-'tool:' (the routing check counts the bond pads as signal wiring above
-Metal5), and for it the floorplan check's own layer test stands in.
+**The design is not signed off.** The closing sign-off run F5 on the routed
+layout R5 gave SIGNOFF FAIL on one check, its gate simulation
+of the final netlist, which failed from one random start (seed 3) because the
+testbench's SDRAM model judged the chip's random power-up state at time zero.
+The release commit fixes the model, and G5 (bench, coverage, mutants and gate
+simulation) passes on it, 24 of 24 gate runs. A full run at the release commit
+was not made. With G5 in place of F5's function checks, every check passes
+except the electrical row listed below. Two rows stay in `signoff/pending`:
+
+- The clock trees miss the specification's insertion delay of 3.5 ns and skew
+  of 0.6 ns at the slow corner: 3.659 ns and 0.697 ns in `clk_core`, and up to
+  3.837 ns and 0.875 ns in the shift group clocks. Three attempts, the tree
+  builder's tree (R2), the designed distribution (R3) and the designed
+  distribution with a rebalance after routing (R4, R5), brought `clk_core`
+  from 5.01 ns and 4.00 ns to these figures. Every domain meets both limits
+  at the typical and fast corners.
+- The electrical check reads 10.29 pF on the 16 `sdram_dq` pads against the
+  10 pF range of their delay tables, because it adds the bidirectional pad's
+  own 0.27 pF input capacitance to the 10 pF board load. This row starts
+  with 'tool:', and `make pad-load` stands in for it.
 
 ## Targets and results
 
-Figures come from the run named beside them (`runs/runs.rst`). F2 is the
-signoff command on the routed layout of R2, and G2 and C2 are its reruns of
-gate simulation and crossings after the fixes of commit b1ffbb4.
+Every figure comes from the run named beside it (`runs/runs.rst`). R5 is the
+closing layout, built by the flow of commit ea36c2f, whose flow files are those
+of the release commit. F5 is the signoff command on R5, G5 its rerun of the
+function checks after the SDRAM model's fix of the release commit, and "own"
+marks the project's scripts (`make own-checks`) on R5 with sign-off's
+parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner | 8.333 ns, 0.25 ns uncertainty | -0.03 ns on one path (lane 0 demodulator) | F2 |
-| SDRAM read capture, slow corner | 8.3 ns input delay | -17.09 ns, limits' driver and load on the inout (`signoff/pending`) | F2 |
-| Hold, every mode and corner | 50 ps uncertainty | -0.04 ns (vout0_d[0] output, fast), -0.02 ns (shift, fast); SDRAM output hold met | F2 |
-| Shift mode setup, slow corner | 10 ns test clock, 40 ns groups | +0.18 ns | F2 |
-| Insertion delay from the pad | 3.5 ns | 5.01 ns (`clk_core`, slow) | R2, own script |
-| Skew per domain | 0.6 ns | 4.00 ns (`clk_core`), 1.56 ns (`clk_afe`), 0.66 ns (`clk_sdram`) | R2, own script |
-| Clock-pin slew, typical corner | 150 ps | 104 ps | F2 |
-| Hold buffers | 8% of cell area | 2.00% | R2, own script |
-| Workload power | no limit; drives the IR check | 121.6 mW, of which 65.7 mW in the pads and 32.5 mW in the clock network | F2 |
-| Static IR, functional | 1.6% per rail | 0.48% VDD (5.80 mV), 0.40% VSS (4.80 mV) | F2 |
-| Static IR, shift power x1.25 | 24 mV per rail | 6.74 mV VDD, 5.05 mV VSS | R2, own script |
-| TM2.bR spacing | 5 um over 50 um | no violation | R2, own script |
-| Lane throughput | 0.98 samples per core cycle | 1.000 | F2 (bench, burst run) |
-| Latency over one line | 95 sample clocks (96 with pads) | 80 | F2 (bench, still run) |
-| Gate simulation, final netlist | every run from random starts | 24 of 24 | G2 |
-| Scan chains | 16, four per group, within 5% | 773 to 796 flops | R2, own script |
-| Shift and BIST on the final netlist | pass | pass, all 16 chains and all ten memories | R2, own scripts |
-| Utilization after SRAM halos | 52% | 52.0% placed, 52.7% routed | R2, own script |
-| Die | pad ring or core at 52% | 2772 um square, core-limited (core 2030 um) | P2 |
-| Cell count | about 32,000 (limits: 64,000 planned) | 63,400 logic cells, 12,592 flip-flops | P1 |
-| Router violations, antennas | 0 | 0, 0 | F2 |
-| LVS | clean | clean | F2 |
-| DRC and density | clean | clean, the kit's deck with its density rules; the kit's own bond pad against I/O cell markers are not counted | F2 |
+| Setup, `func` and `bist`, slow corner | 8.333 ns, 0.25 ns uncertainty | +0.250 ns, TNS 0 | F5 |
+| Setup, `shift`, slow corner | 10 ns test clock, 40 ns groups | +0.903 ns, TNS 0 | F5 |
+| Hold, every mode, slow and fast corners | 50 ps uncertainty | +0.003 ns (fast), +0.047 ns (`shift`, slow) | F5 |
+| SDRAM read capture, slow corner | 8.3 ns input delay | met; the layout needs the data 9.02 ns after `sdram_clk` | F5, own |
+| Insertion delay from the pad | 3.5 ns, every mode | 3.659 ns (`clk_core`), 3.837 ns (`clk_shift2`), slow; 2.360 ns typical | own (open) |
+| Skew per domain | 0.6 ns, every mode | 0.697 ns (`clk_core`), 0.875 ns (`clk_shift2`), slow; 0.547 ns typical | own (open) |
+| Port-register skew, clock-pin slew | sign-off's limits | every item passes | F5 |
+| Hold buffers | 8% of cell area | 1.50% | own |
+| Static IR, workload x1.25 | 24 mV per rail (2%) | 6.50 mV VDD, 5.48 mV VSS | F5 |
+| Static IR, shift power x1.25 | 24 mV per rail | 7.04 mV VDD, 5.44 mV VSS | own |
+| Workload power | no limit; drives the IR check | 123.7 mW, of which 66.8 mW in the pads and 33.5 mW in the clock network (estimate) | F5 |
+| TM2.bR spacing | 5 um over 50 um | no violation | own |
+| Lane throughput | one sample per core cycle | 1.000 samples per cycle | F5 (bench) |
+| Latency over one line | 96 sample clocks | 80 sample clocks over one line | F5 (bench) |
+| Gate simulation, final netlist | every run from random starts | 24 of 24 (G5); 12 of 24 in F5, from the SDRAM model's fault at time zero | F5, G5 |
+| Scan chains | 16, four per group, within 5% | 773 to 796 flops (3.0%) | own |
+| Shift and BIST on the final netlist | pass | pass, all 16 chains and all ten memories, each memory's injected fault reported | own |
+| Utilization after SRAM halos | 52% at placement | 52.2% routed | own |
+| Die | 2772 um square, as frozen | 2772 um square, core 2030 um | own |
+| Signal layers | Metal1 to Metal5 | every signal and clock wire | own (floorplan check) |
+| Router violations, antennas | 0 | 0, 0 | R5, F5 |
+| LVS | clean | clean | F5 |
+| DRC and density | clean | clean | F5 |
+
+The DRC line is the kit's deck with its density rules, run by the signoff
+command. The sign-off does not count the kit's own bond pad against I/O cell
+markers. The routing layers are held by the project's floorplan check
+(`scripts/check_floorplan.tcl`, `make floorplan-final`), which fails on any
+signal or clock wire above Metal5 outside the bond pads and pad cells.
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review, SDRAM schedule, pinout and board timing, integration notes |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review, SDRAM schedule, pinout and board timing, results per mode, integration notes |
 | `rtl/` | SystemVerilog, one module per file; `kerala_tnr` is the chip top with the pads, `tnr_core` the core |
 | `model/` | bit-exact Python reference model, composite generator and case generator |
 | `tests/cases/` | bench input streams and expected bytes, generated by `model/make_cases.py` |
@@ -70,7 +93,7 @@ gate simulation and crossings after the fixes of commit b1ffbb4.
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `scripts/` | the project's own checks, with their bad inputs in `tests/faults/` |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and pictures |
 
 ## Tools
 
@@ -87,11 +110,14 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the lock check, the model's self-tests and case regeneration, the
-signoff bench, coverage and mutant checks, the four-state simulation, and the flow through
-global placement with its timing, the floorplan check and the early sign-off run.
+signoff bench, coverage and mutant checks, the four-state simulation, and the
+flow through global placement with its timing, the floorplan check and the
+early sign-off run.
 
 Other targets: `make place` (synthesis to placement), `make gds` (through the
-clock tree, the SDRAM output chains, routing, the four ECO rounds, finishing and
-fill), `make handoff`, `make model-check`, `make bench`,
-`make mutants`, `make own-checks` (the project's own sign-off scripts) and
-`make signoff` (everything, then the full `signoff run` and the own checks). `build/` holds every result and may be a link to a cache folder.
+clock tree, the SDRAM output chains, routing, the clock rebalance, the ECO
+rounds, finishing and fill, about two hours at 8 threads), `make handoff`
+(`doc/integration.rst`), `make model-check`, `make bench`, `make mutants`,
+`make own-checks` (the project's own sign-off scripts), `make results-tables`
+and `make signoff` (everything, then the full `signoff run` and the own
+checks). `build/` holds every result and may be a link to a cache folder.
