@@ -43,9 +43,9 @@ except the electrical row listed below. Two rows stay in `signoff/pending`:
 
 Every figure comes from the run named beside it (`runs/runs.rst`). R5 is the
 closing layout, built by the flow of commit ea36c2f, whose flow files are those
-of the release commit. F5 is the signoff command on R5, G5 its rerun of the
-function checks after the SDRAM model's fix of the release commit, and "own"
-marks the project's scripts (`make own-checks`) on R5 with sign-off's
+of the release commit. F5 is the signoff command on R5 at commit 9e5d670, G5
+its rerun of the function checks at commit ec57211 after the SDRAM model's
+fix, and "own" marks the project's scripts (`make own-checks`) on R5 with sign-off's
 parasitics.
 
 | Target | Limit | Measured | Run |
