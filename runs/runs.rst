@@ -181,3 +181,13 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      -
      -
      - ``route-5.rst``
+   * - T6
+     - 7180c8c, trial edits
+     - clock round on R5's routed database with the split ahead of it
+     - clk_core ends 3.633 (own estimate)
+     -
+     -
+     -
+     - crash in the second detailed route
+     -
+     - ``clock-eco-6.rst``

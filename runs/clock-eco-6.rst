@@ -1,0 +1,66 @@
+T6: clock-net split ahead of the clock round, on R5's routed database
+=====================================================================
+
+The fourth attempt at the specification's clock limits (3.5 ns insertion,
+0.6 ns skew, slow corner). It began with a reading of R5's final database
+with F5's parasitics, ``func`` and ``shift`` at the slow corner.
+
+What R5's paths show
+--------------------
+
+In ``func``, 57 of the 11,091 ``clk_core`` sinks end after 3.5 ns and 42
+before 3.0 ns; the latest sink alone sets the skew. Nearly every sink after
+3.45 ns sits below a buffer that the fast ECO round added to split a clock
+net over the fanout limit, and below one or more balance cells that the clock
+round had placed before that split existed:
+
+.. code-block:: text
+
+   u_encode_queue/entries[59]/CLK                      3.659 ns
+     clk_far (buf_8, 260 um below its leaf buffer)     +0.216
+     leaf buffer clkbuf_4_2 (buf_16) and its wire      +0.276
+     clk_balance27507 (buf_2)                          +0.187
+     clk_split30229 (buf_8), fast round                +0.176
+     gate _233234_ root, gate, tap tree, group root    ...
+
+In ``shift``, the latest sinks of ``clk_shift1`` (3.733 ns, the output FIFO
+of lane 0) and ``clk_shift2`` (3.837 ns, the formatter of lane 1) are
+registers of the sample-clock trees. Their clock muxes take the test clock
+from the group root, whose clock reaches the mux input at 1.62 ns, against
+1.09 ns for the functional input from the ``afe_clk`` pad. These registers
+therefore end 0.53 ns later in ``shift`` than in ``func``, where they end by
+3.27 ns.
+
+The trial
+---------
+
+``flow/eco_clock.tcl`` with two changes on top of commit 7180c8c, not
+committed: the fanout split moved from the fast round to the start of the
+clock round, routed and extracted at the slow corner there before the windows
+are measured; and a balance cell removed only where its input net keeps a
+fanout of 8 or less. Figures are the round's own, on the flow's extraction
+scaled to the slow corner.
+
+=============================  ==================  ==================
+Item                           R5 (clock round)    T6
+=============================  ==================  ==================
+Clock nets split               none (52 later)     52
+``clk_core`` before the round  3.012 to 3.712 ns   3.012 to 3.876 ns
+``clk_core`` after the round   2.924 to 3.529 ns   2.916 to 3.633 ns
+Balance cells removed          28                  39
+``clk_afe`` after the round    2.678 to 3.221 ns   2.648 to 3.261 ns
+=============================  ==================  ==================
+
+The split adds its stage to the branches below it, and the balance cells that
+would pay for it sit below the split nets, where a removal would hand seven
+loads to a net that already drives eight. The round then ended later than
+R5's. The second detailed route of the session, after the window's edits,
+stopped with a crash in the router's pin access (signal 11), so a split
+ahead of the windows would need a stage of its own.
+
+What it decided: the split stays in the fast round and the clock round stays
+as in R5; T6 was not carried on. Closing both limits needs the tree stage:
+clock muxes fed from the group gate rather than the group root, the sample
+clock trees balanced for both modes, and the split made before the tree's
+own balancing. That reruns the flow from the tree stage, and the item stays
+open in ``signoff/pending``.
