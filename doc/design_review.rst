@@ -1,13 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan
-alone, again later for the cases listed from S1 on, and the clock
-distribution of the closure work (rows C1 to C8) from the requirements and the
-clock plan alone.
-Each row gives the failing case, its severity, what changed in the plan or the
-specification, and the test or run that covers it. Bench runs are named by
-their plusargs (``test=still`` and so on).
+The specification was reviewed against the requirements alone before design
+work began, and again later for the cases from S1 on. The clock distribution
+of the closure work (rows C1 to C8) was reviewed against the requirements and
+its clock plan alone. Each row gives the failing case, its severity, what
+changed in the specification, and the test or run that covers it. Testbench
+runs are named by their plusargs (``test=still`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +27,7 @@ their plusargs (``test=still`` and so on).
        (``LIMIT_Y``, ``LIMIT_C``) and the motion thresholds sit at the codec's
        bound.
      - ``test=still`` (20 frames, every frame within the bound of the
-       pass-through picture); ``model/codec_bounds.py``
+       pass-through picture) and ``model/codec_bounds.py``
    * - R2
      - The SDRAM needs 100 to 200 us after reset. Frame 1 would read a buffer
        never written, and frame 0's write-backs would overrun.
@@ -41,10 +40,10 @@ their plusargs (``test=still`` and so on).
      - BIST started with video running puts functional accesses next to an
        ``A_BIST_EN`` change, and March data reaches the reference.
      - serious
-     - BIST starts only with both lanes in soft reset, else it is refused.
-       Enables are low for a cycle around each ``A_BIST_EN`` change. BIST
-       clears the valid bits.
-     - ``test=bist``; BIST simulation on the final netlist
+     - BIST starts only with both lanes in soft reset. Otherwise it is
+       refused. Enables are low for a cycle around each ``A_BIST_EN`` change.
+       BIST clears the valid bits.
+     - ``test=bist`` and the BIST simulation on the final netlist
    * - R4
      - SRAM clock to data is 6.8 ns at the slow corner with derate. A compare
        1.4 mm away cannot meet 8.333 ns.
@@ -85,18 +84,19 @@ their plusargs (``test=still`` and so on).
      - serious
      - Groups are assigned per unit inside the lanes and trimmed at register
        level.
-     - CI chain-length check; shift simulation through every chain
+     - CI chain-length check and the shift simulation through every chain
    * - R10
      - ``spi_miso`` budgeted from the mean clock arrival hides 2.3 ns of
        insertion delay and misses by 1.7 ns.
      - serious
      - SPI is budgeted against ``clk_core`` at its pin, and MISO is a two-cycle
        path.
-     - Sign-off timing in ``func``; the bench's MISO assertion in every run
+     - Sign-off timing in ``func`` and the testbench MISO assertion in every
+       run
    * - S1
      - A lane with a short line (A = 64) next to a 720p lane waits for the
        other lane's 320-cycle streams and gets its reference late, which the
-       plan did not cover.
+       specification did not cover.
      - serious
      - The SDRAM bound uses the mean of both lanes' active lengths. A line
        whose reference is late passes through unfiltered and is counted.
@@ -142,23 +142,24 @@ their plusargs (``test=still`` and so on).
      - In test mode the AFE clock muxes at the west edge take their group
        clock from the group's root at the spine's end, about 1.0 mm away. The
        AFE registers of groups 1 and 2 then arrive 0.4 to 1.0 ns after the
-       rest of their group, which can break 3.5 ns and 0.6 ns in shift.
+       rest of their group, which can exceed the 3.5 ns and 0.6 ns limits in
+       shift.
      - serious
      - The AFE clock muxes sit at the spine's end beside the group gates. In
        functional mode the AFE clock runs 1.0 mm from its pad to them, which
        the ``clk_afe`` budget allows, and in test mode the group clock reaches
        them at the group root.
-     - Own clock report, ``shift`` at each corner
+     - Clock report script, ``shift`` at each corner
    * - C2
-     - The plan puts every sink between 2.6 and 3.1 ns at placement, but R2's
-       routed tree came 0.3 to 0.9 ns later than its placement estimate, which
-       leaves too little for routing.
+     - The specification puts every sink between 2.6 and 3.1 ns at placement,
+       but R2's routed tree came 0.3 to 0.9 ns later than its placement
+       estimate, which leaves too little for routing.
      - serious
      - The clock gates move to their tree roots, the taps are split between
        gates and registers, and the spine's placement estimate (0.2 ns a stage
        against 0.14 ns routed) is read against the routed figures of the
        closing run.
-     - Own clock report on the routed layout
+     - Clock report script on the routed layout
    * - C3
      - Skew taken between late arrivals cancels the derate on the branches as
        well as on the shared trunk, so a pair read at 0.60 ns has about
@@ -167,14 +168,14 @@ their plusargs (``test=still`` and so on).
      - The definition stays as the specification gives it. OCV stays in every
        timing check, so the branch derate is paid in setup and hold slack, and
        the report prints the early-to-late spread beside the skew.
-     - Sign-off timing in every mode; own clock report
+     - Sign-off timing in every mode and the clock report script
    * - C4
      - With 40 um halos the two 512x32 memories east of the gap in S2 and N2
        would leave no channel at the core's east edge.
      - minor
      - No change. The halos are 40 um on pin edges and 10 um elsewhere, and
        the placed strips leave 142 um to the east edge.
-     - Own floorplan check (channels and keep-outs)
+     - Floorplan check script (channels and keep-outs)
    * - C5
      - ``clk_sdram`` carries the divider, its output buffer and the mux on top
        of a tree like a group's, so its leaves can come later than
@@ -183,29 +184,29 @@ their plusargs (``test=still`` and so on).
      - The divider takes its clock one spine stage earlier than the group
        gates, and the mux drives a buf_8 root beside it, so the divider's
        delay stays positive.
-     - CTS log line of the closing run (cells at the divider); own clock
-       report
+     - CTS log line of the closing run (cells at the divider) and the clock
+       report script
    * - C6
      - The test clock counter's flip-flops sit at the spine's end, about
        2 ns ahead of the leaves, so ``clk_core`` skew is at least that.
      - minor
-     - The counter is a branch of its own and is delayed with the other early
-       branches to the leaves' arrival. Its paths to the group gates' enables
-       are clock-gating checks in every mode. The group gates' test enable is
-       tied low, so shift keeps the stagger.
-     - Own clock report; sign-off timing in ``shift``
+     - The counter is a separate branch and is delayed with the other early
+       branches to the arrival of the leaves. Its paths to the group gates'
+       enables are clock-gating checks in every mode. The group gates' test
+       enable is tied low, so shift keeps the stagger.
+     - Clock report script and sign-off timing in ``shift``
    * - C7
      - The SRAMs' A_CLK and A_BIST_CLK pins allow 0.595 ns of slew, and a
        clock gate that drives only those two pins gets no root buffer.
      - minor
      - Both pins count as sinks in the clock report. Slew at every SRAM clock
        pin is held to the pin's limit by sign-off's electrical check.
-     - Sign-off electrical check; own clock report
+     - Sign-off electrical check and the clock report script
    * - C8
-     - The plan's 512x32 and 512x16 outlines do not match the macros in the
-       flow platform's folder.
+     - The 512x32 and 512x16 outlines in the specification do not match the
+       macros in the folder of the flow platform.
      - minor
-     - No change. The macros come from the kit's SRAM library
+     - No change. The macros come from the PDK SRAM library
        (``RM_IHPSG13_1P_512x32_c2_bm_bist``, ``RM_IHPSG13_1P_512x16_c2_bm_bist``),
-       whose outlines the plan gives.
-     - Own floorplan check; sign-off macros check
+       whose outlines the specification gives.
+     - Floorplan check script and the sign-off macros check

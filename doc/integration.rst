@@ -1,10 +1,10 @@
 Integration notes
 =================
 
-Kerala-TNR is one flat chip with its own pad ring, so integration here means
-the board and the test floor rather than a parent design. These notes collect
-what the board, the recorder's software and the tester must do. Pins and
-board timing are in ``pinout.rst``, registers in ``interface.rst``.
+Kerala-TNR is one flat chip with a pad ring of its own. Integration here
+means the board, the recorder's software and the test floor rather than a
+parent design. Pins and board timing are in ``pinout.rst``, and registers in
+``interface.rst``.
 
 Bring-up sequence
 -----------------
@@ -13,10 +13,10 @@ Bring-up sequence
    running. ``test_mode`` and ``scan_en`` are tied low on a functional board.
 2. Release ``rst_n``. Both lanes come up in soft reset (``CONTROL`` = 3) and the
    SDRAM controller starts its power-up wait of ``INIT_WAIT`` microseconds
-   (100 by default, write it first if the part needs up to 200).
+   (100 by default). Write it first if the part needs up to 200.
 3. Write each lane's picture parameters. The AFE-side set takes effect at the
-   formatter's next line reference, which at the reset geometry can be up to one
-   3300-clock line (44 us) later, so wait that long before step 5.
+   formatter's next line reference, which at the reset geometry can be up to
+   one 3300-clock line (44 us) later. Wait that long before step 5.
 4. Poll ``STATUS[0]`` until the SDRAM is ready.
 5. Clear the lane's soft reset bit. The first locked frame passes through
    unfiltered and fills the frame buffer, and filtering starts with the next
@@ -29,8 +29,8 @@ sending well-formed blanking lines with EAV and SAV meanwhile.
 Line timing limits
 ------------------
 
-A lane's line must satisfy the three bounds of the specification's legal
-configurations. At 720p30 (``LINE_LENGTH`` 3300, ``ACTIVE_LENGTH`` 1280,
+A lane's line must satisfy the three bounds in the legal configurations of
+the specification. At 720p30 (``LINE_LENGTH`` 3300, ``ACTIVE_LENGTH`` 1280,
 ``ACTIVE_START`` 360) only the output-rate bound ``H >= 2A + 8`` binds. Lines
 whose reference arrives late are passed through unfiltered and counted in
 ``LATE_COUNT``, and write-backs that could not be served are counted in
@@ -42,10 +42,10 @@ BIST
 
 BIST runs from the SPI registers at the full core clock and needs both lanes in
 soft reset. Write 1 to ``BIST_CONTROL``, wait at least 60 us (the test takes
-about 51 us including the start-up and drain cycles), then read ``STATUS`` and
-``BIST_RESULT``. A start with a lane running is refused and flagged in
-``STATUS[10]``. BIST destroys the frame buffers' validity, so the next frame of
-each lane is passed through.
+about 51 us including the start-up and drain cycles), and then read ``STATUS``
+and ``BIST_RESULT``. A start with a lane running is refused and flagged in
+``STATUS[10]``. BIST clears the valid bits of the frame buffers, so the next
+frame of each lane is passed through.
 
 Scan test
 ---------
@@ -56,16 +56,16 @@ each at 25 MHz. Chain ``k`` shifts in on ``afe0_d[k]`` (``afe1_d[k-8]`` for
 ``k >= 8``) and out on ``vout0_d[k]`` (``vout1_d[k-8]``). Chains 4g to 4g+3
 belong to group ``g``, and the tester drives and strobes each chain's pins
 within 2 ns of its group's edge. ``scan_en`` changes 4 to 6 ns after a test
-clock edge. Capture is one test clock cycle with
-``scan_en`` low, in the same group order. ``rst_n`` drives every register reset
-directly in test mode and must stay high while shifting.
+clock edge. Capture is one test clock cycle with ``scan_en`` low, in the same
+group order. ``rst_n`` drives every register reset directly in test mode and
+must stay high while shifting.
 
 Supplies
 --------
 
 The core supply (VDD, VSS) reaches the grid only through the eight core supply
-pads: one pair on the west side, two pairs on the north side and one pair on
-the south side. The east side carries I/O supply only, so the board must not
+pads, with one pair on the west side, two pairs on the north side and one pair
+on the south side. The east side carries I/O supply only, so the board must not
 rely on it for core current.
 
 Hand-off views
@@ -77,10 +77,10 @@ the final database of the closing run. None of them is kept in the repository.
 ==============================  =======================================  =============================================
 View                            Written by                               Checked against
 ==============================  =======================================  =============================================
-``final.gds``                   ``flow/stream.sh`` (kit layouts, seal    sign-off DRC with the density rules, and LVS
+``final.gds``                   ``flow/stream.sh`` (PDK layouts, seal    sign-off DRC with the density rules, and LVS
                                 ring, ``flow/fill.py``)                  of its extraction against the database's nets
 ``final_lvs.v``                 ``flow/finish.tcl``                      written from the same database as the GDS,
-                                                                         with supply pins; not compared separately
+                                                                         with supply pins, not compared separately
 ``kerala_tnr.v``                ``flow/handoff.tcl``                     sign-off equivalence with the synthesized
                                                                          netlist, gate simulation of the bench
 ``kerala_tnr.lef``              ``flow/handoff.tcl``                     the database's outline and pads (abstract
@@ -88,7 +88,7 @@ View                            Written by                               Checked
 ``kerala_tnr_<corner>.lib``     ``flow/handoff.tcl``, one session per    sign-off timing of ``func`` at the same corner
                                 corner, from ``func.sdc`` without the
                                 board's driver
-``kerala_tnr_<corner>.spef``    ``flow/extract_corner.tcl`` (slow and    sign-off's own extraction
+``kerala_tnr_<corner>.spef``    ``flow/extract_corner.tcl`` (slow and    the sign-off extraction
                                 fast, capacitance scaled 1.12 and
                                 0.88) and ``flow/extract.tcl`` (typ)
 ``func.sdc``, ``bist.sdc``,     ``constraints/``                         sign-off's ``sdc`` and ``constrained`` checks
@@ -97,8 +97,8 @@ View                            Written by                               Checked
 
 The SRAMs have no layout-extracted timing. Every figure that crosses an SRAM
 (read and write paths, BIST, the SRAM clock pins' slew and their power) rests
-on the kit's Liberty views of the memories, which are given at the slow,
-typical and fast corners. The fast view is characterized at -55 C where the
-cells' is at -40 C, so fast-corner hold at the SRAM pins is read with that
-difference.
+on the PDK Liberty views of the memories, which are given at the slow,
+typical and fast corners. The fast view of the memories is characterized
+at -55 C and that of the standard cells at -40 C, and fast-corner hold at the
+SRAM pins is read with that difference in mind.
 

@@ -1,47 +1,48 @@
 Kerala-TNR interface
 ====================
 
-This page gives what is seen at the chip's pins and registers. The formulas
-behind the video data are in ``spec.rst``.
+Kerala-TNR is configured over SPI and connects to the AFE, the SDRAM and the
+recorder through the pins below. The computation behind the video data is
+described in ``spec.rst``.
 
 Pins
 ----
 
-All signal pins are 3.3 V I/O cells of the kit. Outputs use 16 mA cells, except
-``spi_miso`` (4 mA). ``sdram_dq`` uses bidirectional 16 mA cells.
+All signal pins are 3.3 V I/O cells from the PDK. Outputs use 16 mA cells,
+except ``spi_miso`` (4 mA). ``sdram_dq`` uses bidirectional 16 mA cells.
 
-=================  =====  ======  ============================================
-Pin                Dir    Side    Function
-=================  =====  ======  ============================================
-``afe0_d[9:0]``    in     W       lane 0 composite samples, on ``afe_clk``;
-                                  ``afe0_d[7:0]`` are scan inputs 0 to 7
-``afe1_d[9:0]``    in     W       lane 1 samples; ``afe1_d[7:0]`` scan inputs
-                                  8 to 15
-``afe_clk``        in     W       sample clock, 74.25 MHz (up to 120 MHz)
-``sdram_dq[15:0]`` inout  N       SDRAM data
-``sdram_dqm[1:0]`` out    N       SDRAM data masks, high until the mode
-                                  register is loaded, then low
-``sdram_clk``      out    N       SDRAM clock, ``clk_core`` / 2
-``sdram_cke``      out    N       SDRAM clock enable, high after reset
-``sdram_a[12:0]``  out    E       SDRAM address
-``sdram_ba[1:0]``  out    E       SDRAM bank = {lane, frame buffer}
-``sdram_cs_n``,    out    E       SDRAM command
+==================  =====  ======  ============================================
+Pin                 Dir    Side    Function
+==================  =====  ======  ============================================
+``afe0_d[9:0]``     in     W       lane 0 composite samples, on ``afe_clk``;
+                                   ``afe0_d[7:0]`` are scan inputs 0 to 7
+``afe1_d[9:0]``     in     W       lane 1 samples; ``afe1_d[7:0]`` scan inputs
+                                   8 to 15
+``afe_clk``         in     W       sample clock, 74.25 MHz (up to 120 MHz)
+``sdram_dq[15:0]``  inout  N       SDRAM data
+``sdram_dqm[1:0]``  out    N       SDRAM data masks, high until the mode
+                                   register is loaded, then low
+``sdram_clk``       out    N       SDRAM clock, ``clk_core`` / 2
+``sdram_cke``       out    N       SDRAM clock enable, high after reset
+``sdram_a[12:0]``   out    E       SDRAM address
+``sdram_ba[1:0]``   out    E       SDRAM bank = {lane, frame buffer}
+``sdram_cs_n``,     out    E       SDRAM command
 ``sdram_ras_n``,
 ``sdram_cas_n``,
 ``sdram_we_n``
-``spi_sclk``,      in     E       SPI mode 0, at most 5 MHz
+``spi_sclk``,       in     E       SPI mode 0, at most 5 MHz
 ``spi_cs_n``,
 ``spi_mosi``
-``spi_miso``       out    E       SPI read data, low outside read data phases
-``rst_n``          in     E       asynchronous reset, low for at least 100 ns
-``clk_core``       in     S       core clock, 120 MHz; test clock in test mode
-``vout0_d[7:0]``   out    S       lane 0 BT.656 bytes; scan outputs 0 to 7
-``vout0_clk``      out    S       lane 0 byte clock, from ``afe_clk``
-``vout1_d[7:0]``   out    S       lane 1 bytes; scan outputs 8 to 15
-``vout1_clk``      out    S       lane 1 byte clock
-``test_mode``      in     S       0 in functional and BIST modes
-``scan_en``        in     S       scan shift enable in test mode
-=================  =====  ======  ============================================
+``spi_miso``        out    E       SPI read data, low outside read data phases
+``rst_n``           in     E       asynchronous reset, low for at least 100 ns
+``clk_core``        in     S       core clock, 120 MHz; test clock in test mode
+``vout0_d[7:0]``    out    S       lane 0 BT.656 bytes; scan outputs 0 to 7
+``vout0_clk``       out    S       lane 0 byte clock, from ``afe_clk``
+``vout1_d[7:0]``    out    S       lane 1 bytes; scan outputs 8 to 15
+``vout1_clk``       out    S       lane 1 byte clock
+``test_mode``       in     S       0 in functional and BIST modes
+``scan_en``         in     S       scan shift enable in test mode
+==================  =====  ======  ============================================
 
 SPI
 ---
@@ -74,7 +75,7 @@ Address  Name                Type  Reset     Fields
                                              valid (bit 4 + 2 x lane + buffer), [8] BIST
                                              busy, [9] BIST done, [10] BIST refused,
                                              [11] BIST fail (any memory), [12] lane 0
-                                             underflow, [13] lane 1 underflow; [13:12]
+                                             underflow, [13] lane 1 underflow. [13:12]
                                              are sticky and cleared by writing 1
 0x03     INIT_WAIT           rw    100       [7:0] SDRAM power-up wait in us (100 to 200)
 0x04     REFRESH_INTERVAL    rw    468       [9:0] SDRAM cycles per owed refresh
@@ -98,8 +99,8 @@ about three core cycles after the 8th rising edge of ``spi_sclk``.
 Lane registers
 ^^^^^^^^^^^^^^
 
-AFE-side parameters are marked A, core-side parameters C (see the
-specification's configuration section for when each kind takes effect).
+AFE-side parameters are marked A and core-side parameters C. The
+Configuration section of ``spec.rst`` gives when each kind takes effect.
 
 ======  ====================  ====  =========  ======================================
 Offset  Name                  Kind  Reset      Fields
@@ -134,5 +135,5 @@ Offset  Name                  Kind  Reset      Fields
 0x1B    FILTER_CONTROL        C     0x0001     [0] TNR_ENABLE
 ======  ====================  ====  =========  ======================================
 
-Note that the K tables' reset values give ``k = 11 - m`` for motion 0 to 11
-(entry 0 is 0xB) and 0 from 12 on.
+Note that the reset values of the K tables give ``k = 11 - m`` for motion 0 to
+11 (entry 0 is 0xB) and 0 from 12 on.

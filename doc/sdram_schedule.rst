@@ -4,10 +4,10 @@ SDRAM schedule
 The SDRAM scheduler (``sdram_scheduler``) moves four line streams per line
 period: the reference read and the write-back of each lane. It runs on the
 core clock and decides one SDRAM command every second core cycle, in the cycle
-after each rising edge of ``clk_sdram``. We call that decision point a tick, so
-one tick is one SDRAM cycle. This page derives, from what the RTL does, the
-worst-case time that one line of traffic takes, the overhead ``V`` that the
-legal-line rule of the specification needs, and checks that rule.
+after each rising edge of ``clk_sdram``. We call that decision point a tick,
+and one tick is one SDRAM cycle. The worst-case time that one line of traffic
+takes sets the overhead ``V`` in the legal-line rule of the specification, and
+we derive it here from what the RTL does.
 
 Clocking and command path
 -------------------------
@@ -20,8 +20,8 @@ one core cycle later, on the following rising edge of ``clk_sdram``.
 
 A command decided on tick ``d`` passes an issue register and a delay register
 and reaches the scheduler's PHY outputs on tick ``d + 2``. The delay lets the
-write buffer deliver the first block of a WRITE burst in time. It is the same
-for all commands, so the spacing rules below hold as counted at the
+write buffer deliver the first block of a WRITE burst in time. Because it is
+the same for all commands, the spacing rules below hold as counted at the
 decision.
 
 ==================  ======  =================================================
@@ -82,13 +82,13 @@ Command spacing
 
 The spacing rules below are in SDRAM cycles, counted between the cycles in
 which the SDRAM registers the two commands. The device figures are those of
-the specification's SDRAM scheduler section.
+the SDRAM scheduler section of the specification.
 
 ====================================  ======  ================================
 Rule                                  Cycles  Derivation
 ====================================  ======  ================================
 ACTIVE to READ or WRITE               2       tRCD
-READ or WRITE to the next one         8       burst of 8, never interrupted
+READ or WRITE to the next one         8       burst of 8, not interrupted
 READ to WRITE                         11      see below
 WRITE to READ                         8
 READ with auto precharge to ACTIVE    10      BL + tRP
@@ -116,10 +116,10 @@ Streams and their boundaries
 ----------------------------
 
 A stream opens its row with ACTIVE, moves the line in bursts, and puts auto
-precharge on its last burst. The next stream's ACTIVE is decided on the tick
-after that burst, which lies well inside the burst's eight cycles, so a stream
-to another bank in the same direction starts its first burst eight cycles
-after the last one. Only one stream is open at a time, and a stream
+precharge on its last burst. The ACTIVE of the next stream is decided on the
+tick after that burst, well inside its eight cycles. A stream to another bank
+in the same direction therefore starts its first burst eight cycles after the
+last one. Only one stream is open at a time, and a stream
 that is aborted before its last burst is closed with a PRECHARGE of its bank.
 
 The boundary between two streams costs the bus the following cycles, counted
@@ -142,7 +142,7 @@ For example, with a read stream whose last READ is registered at 100, a write
 stream to another bank is opened at 101 and writes at 111. With a refresh due,
 the scheduler waits for the auto precharge (idle at 110), refreshes at 110,
 opens the next row at 115 and issues its first burst at 117. Consecutive
-streams to the same bank only occur when a lane's own requests follow each
+streams to the same bank only occur when two requests of one lane follow each
 other with nothing else waiting, which does not happen in a full line.
 
 Refresh
@@ -153,12 +153,13 @@ the end of initialization. Owed refreshes are issued when no stream is open,
 all banks are idle and no request is waiting. When eight are owed, the
 scheduler opens no new stream, waits for the banks and issues one refresh,
 which leaves seven. Under full load a due refresh is therefore served at
-the first stream boundary after it, one refresh per boundary. A stream lasts
-at most 48 bursts, well under one interval, so the debt never exceeds eight.
+the first stream boundary after it, one refresh per boundary. Because a stream
+lasts at most 48 bursts, well under one interval, the debt does not exceed
+eight.
 
 In a line of ``L`` SDRAM cycles under full load at most
-``n = ceil(L / REFRESH_INTERVAL)`` refreshes fall, and never more than one at
-each of the line's four boundaries.
+``n = ceil(L / REFRESH_INTERVAL)`` refreshes fall, and at most one at each of
+the four boundaries of the line.
 
 Worst-case line
 ---------------
@@ -190,9 +191,10 @@ So ``V = 38`` holds for any legal active length, and ``V = 32`` for the
 720p lines (``A = 1280``). Most of ``V`` is refresh. Under full load a refresh
 cannot wait for idle time, and each one costs 6 to 10 cycles.
 
-We measured this with our own unit bench, in which each stream asks again as
-soon as it finishes, so the scheduler never idles. The figure is the longest
-time between two completions of lane 0's read over 760 to 1300 lines:
+We measured this with a unit testbench in which each stream asks again as
+soon as it finishes, which keeps the scheduler from idling. The figure is the
+longest time between two completions of the lane 0 read over 760 to 1300
+lines:
 
 ======  ========================  ==========
 ``A``   Longest line (cycles)     Overhead
@@ -205,13 +207,13 @@ time between two completions of lane 0's read over 760 to 1300 lines:
 1536    1574.2                    38
 ======  ========================  ==========
 
-At ``A = 1376`` the line locks to three refresh intervals, so a fourth
-refresh never falls in one line.
+At ``A = 1376`` the line locks to three refresh intervals, and a fourth
+refresh does not fall in one line.
 
 Legal line
 ----------
 
-The specification's second bound is a throughput rule. In one line the
+The second bound of the specification is a throughput rule. In one line the
 scheduler must move ``Ā`` words and spend up to ``V`` cycles of overhead:
 
 .. code-block:: text
@@ -238,8 +240,8 @@ window whenever the output bound ``H >= 2A + 8`` holds.
 ``ACTIVE_START`` = 360). The output bound needs 2568. The throughput rule needs
 ``(1280 + 32) x 1.2375 = 1624``. The read window is ``3300 - 360 = 2940``
 against ``(1280 + 32 + 8) x 1.2375 = 1634``. The output bound binds, with a
-wide margin on the SDRAM. The bench's 720p30 run (both lanes in step) left at
-least 3345 core cycles of slack on each read.
+wide margin on the SDRAM. The 720p30 testbench run (both lanes in step) left
+at least 3345 core cycles of slack on each read.
 
 **Burst run** (``f_afe`` = 120 MHz, ``A`` = 1280). The output bound needs
 2568 and the throughput rule ``(1280 + 32) x 2 = 2624``, which binds. The read
@@ -257,15 +259,15 @@ next line start:
 ================  ======  ==========  =========================================
 
 The shortest clean line with the lanes in step was about 2598, 2677, 2759 and
-2880 for ``ACTIVE_START`` of 40, 200, 360 and 600. Lanes in step were the tightest
-case we found, because both write-backs are requested just before both reads
-of the next line. The burst run should therefore use
+2880 for ``ACTIVE_START`` of 40, 200, 360 and 600. Lanes in step were the
+tightest case we found, because both write-backs are requested just before
+both reads of the next line. The burst run should therefore use
 ``H >= ACTIVE_START + 2640`` with ``A = 1280``.
 
 **Lanes that differ** (``A0`` = 1280, ``A1`` = 640, ``f_afe`` = 120 MHz).
 ``Ā = 960`` gives a throughput need of ``(960 + 32) x 2 = 1984``, so lane 0's
 output bound of 2568 binds. At ``H`` = 2568 with ``ACTIVE_START`` = 360 the
-bench saw no late read and no dropped write-back in five phase offsets.
+testbench saw no late read and no dropped write-back in five phase offsets.
 
 Serving reference reads ahead of queued write-backs would shorten a read's
 worst wait to about three quarters of a line, and the throughput rule alone
@@ -296,7 +298,7 @@ cancel in the cycle the line completes             drop, no done
 A dropped stream that is already running stops at its next burst boundary and
 issues no partial burst. Bursts already issued still complete, so a dropped
 read can write blocks into its reference buffer half for up to 13 ticks after
-the drop, and ``lane_idle`` stays low until they have. In the bench
+the drop, and ``lane_idle`` stays low until they have. In the testbench
 ``lane_idle`` rose 16 core cycles after ``lane_hold`` with a write burst
 running. Requests that arrive in one cycle are queued lane 0 first, and the
 read before the write within a lane.
@@ -319,5 +321,6 @@ with data compared word for word, streams of one burst and of 48 bursts,
 supersede and cancel of queued and running streams, a late read cancelled at
 its deadline, a lane hold in mid-burst with a request in the first cycle after
 it, BIST, the valid bits, random traffic with cancels and holds, ``rst_n`` in
-mid-traffic, and the full-load runs above. The unit bench is not part of the
-repository, and the chip bench remains the reference for these behaviours.
+mid-traffic, and the full-load runs above. The unit testbench is not part of
+the repository, and the chip testbench remains the reference for these
+behaviours.

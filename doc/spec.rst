@@ -9,10 +9,9 @@ pinout. The previous filtered frame of each channel is held in an external
 frame. The chip is one flat design in IHP SG13G2: a 100-pad ring around about
 32,000 standard cells and ten single-port SRAMs, with a 120 MHz core clock.
 
-Port and register details are in ``interface.rst``. This document explains what
-each unit computes, how the units are scheduled, and how the chip is laid out
-and clocked. Every formula below is bit-exact and is implemented the same way
-in the reference model (``model/``) and in the RTL.
+Ports and registers are specified in ``interface.rst``. Every formula below is
+bit-exact and is implemented the same way in the reference model (``model/``)
+and in the RTL.
 
 Conventions
 -----------
@@ -78,10 +77,9 @@ loss of sync. It loses sync when ``x`` reaches ``LINE_LENGTH + 64`` with no new
 line start, and it is then unlocked until the next line start. The lane is
 *frame locked* from the first vertical sync that comes while the detector is
 already line locked. A vertical sync whose line start ends the unlocked state
-does not frame lock, the next one does. Lines
-before that are not tagged active, and the lane's frame counter starts at that
-vertical sync. A loss of sync ends frame lock and clears the lane's two frame
-buffer valid bits.
+does not frame lock, but the next one does. Lines before that are not tagged
+active, and the frame counter of the lane starts at that vertical sync. A loss
+of sync ends frame lock and clears the lane's two frame buffer valid bits.
 
 Each sample enters the input FIFO as one 16-bit entry:
 
@@ -108,7 +106,7 @@ Each lane has two 512x64 memories (``u_comb.u_line_mem0`` and
 ``u_comb.u_line_mem1``) that hold four line slots of 256 words. Active line
 ``p`` goes to slot ``p mod 4``. Slots 0 and 1 are in ``u_line_mem0``, slots 2
 and 3 in ``u_line_mem1``, and slot ``q`` starts at address ``(q mod 2) x 256``.
-A word holds six samples: active sample ``j`` is in word ``j / 6`` at bits
+A word holds six samples. Active sample ``j`` is in word ``j / 6`` at bits
 ``[10k+9:10k]`` with ``k = j mod 6``. Bits [63:60] are zero, and so are unused
 sample fields of the last word of a line.
 
@@ -116,8 +114,8 @@ The line writer packs samples as they arrive and writes each word when it is
 full, or at the end of the active window. Processing reads sample ``j`` of the
 line being written only after the word that holds it has been written. Reads
 and writes meet on one slot only in that way, so the outcome is always the new
-data. Writes have priority over reads on each memory, and the reader prefetches
-words, so a write never waits more than one cycle.
+data. Writes have priority over reads on each memory. Because the reader
+prefetches words, a write waits at most one cycle.
 
 Comb filter
 -----------
@@ -260,9 +258,9 @@ Encoding tries the four steps side by side. For step exponent ``e``:
 
 It keeps the ``e`` with the smallest ``err``, the smallest ``e`` on a tie.
 
-**Largest error on static content.** The codec is lossy, so its bound depends
-on the picture. ``model/codec_bounds.py`` measures it exhaustively (random
-blocks for the 8-code ramps) and fails if a figure below is exceeded:
+**Largest error on static content.** Because the codec is lossy, its bound
+depends on the picture. ``model/codec_bounds.py`` measures it exhaustively
+(random blocks for the 8-code ramps) and fails if a figure below is exceeded:
 
 =========================================================  ======================
 Content of a block                                         Largest error (codes)
@@ -338,8 +336,8 @@ Temporal filter
    Cbo  = clamp(Cb + clampS((kC * (rCb - Cb) + 8) >>> 4, LIMIT_C), 1, 254)
    Cro  = clamp(Cr + clampS((kC * (rCr - Cr) + 8) >>> 4, LIMIT_C), 1, 254)
 
-The output never moves more than ``LIMIT_Y`` or ``LIMIT_C`` from the decoded
-input, so a codec error can't build up in a still picture. The motion
+The output moves at most ``LIMIT_Y`` or ``LIMIT_C`` from the decoded input,
+which keeps a codec error from building up in a still picture. The motion
 thresholds should be set at or above the codec's bound for the content (2 for Y
 and 4 for chroma by default), so that codec error alone does not read as
 motion. A line without a reference, or with ``TNR_ENABLE`` clear, passes
@@ -356,14 +354,14 @@ the output, so the previous line may still be in the pipeline at ``E(m)``.
 Processing of line ``p`` starts when the last sample of line ``p - 1`` has been
 issued, or at ``E(m)`` if that is later. At that start (``proc_start``) the lane
 checks whether the reference read of line ``p`` has completed. If it has not,
-the line is *late*: it passes through unfiltered, the late counter increments,
+the line is *late*. It passes through unfiltered, the late counter increments,
 and the unfinished read is cancelled.
 
 The reference read of line ``p`` goes into reference buffer half ``p mod 2``,
-which line ``p - 2`` used. The lane requests it once both of these have
-happened: the first active sample of line ``p`` has been read from the input
-FIFO, and the decoder has read the last block of line ``p - 2``. Nothing is
-requested when the frame is not filtered. At the first active sample of line 0
+which line ``p - 2`` used. The lane requests it once the first active sample
+of line ``p`` has been read from the input FIFO and the decoder has read the
+last block of line ``p - 2``. Nothing is requested when the frame is not
+filtered. At the first active sample of line 0
 the lane decides whether the frame is filtered.
 
 When the encoder has written the last block of line ``p`` it requests the
@@ -391,27 +389,27 @@ only after ``rst_n``.
 
 **Timing used (SDRAM cycles of 16.667 ns).**
 
-=========  ====  =======================================================
-Parameter  Used  Rule
-=========  ====  =======================================================
-CL         2     CAS latency
-tRCD       2     ACTIVE to READ or WRITE
-tRP        2     PRECHARGE to ACTIVE
-tRAS       3     ACTIVE to PRECHARGE
-tRC        5     ACTIVE to ACTIVE, same bank
-tWR        2     last write data to PRECHARGE
-tRFC       5     AUTO REFRESH to any command
-tMRD       2     LOAD MODE REGISTER to any command
-tREFI      ``REFRESH_INTERVAL`` (468 by default)
-=========  ====  =======================================================
+=========  ====================  =======================================
+Parameter  Used                  Rule
+=========  ====================  =======================================
+CL         2                     CAS latency
+tRCD       2                     ACTIVE to READ or WRITE
+tRP        2                     PRECHARGE to ACTIVE
+tRAS       3                     ACTIVE to PRECHARGE
+tRC        5                     ACTIVE to ACTIVE, same bank
+tWR        2                     last write data to PRECHARGE
+tRFC       5                     AUTO REFRESH to any command
+tMRD       2                     LOAD MODE REGISTER to any command
+tREFI      ``REFRESH_INTERVAL``  refresh interval, 468 by default
+=========  ====================  =======================================
 
-**Streams.** A stream moves one line of one lane: a read (SDRAM to reference
-buffer) or a write (write buffer to SDRAM). Each lane has at most one read and
-one write outstanding. A new request of the same kind supersedes an unfinished
-one, which is aborted at the next burst boundary. The scheduler keeps requests
-in the order of arrival, lane 0 first when two arrive in one cycle, and serves
-them one stream at a time. A stream opens its row with ACTIVE, moves the line in
-bursts of eight words with READ or WRITE, and closes the row with auto
+**Streams.** A stream moves one line of one lane, either a read (SDRAM to
+reference buffer) or a write (write buffer to SDRAM). Each lane has at most one
+read and one write outstanding. A new request of the same kind supersedes an
+unfinished one, which is aborted at the next burst boundary. The scheduler keeps
+requests in the order of arrival, lane 0 first when two arrive in one cycle, and
+serves them one stream at a time. A stream opens its row with ACTIVE, moves the
+line in bursts of eight words with READ or WRITE, and closes the row with auto
 precharge on its last burst. The next stream goes to another bank, so its
 ACTIVE is issued during the previous stream's bursts. ``ACTIVE_LENGTH`` is a
 multiple of 32, so a line is a whole number of bursts.
@@ -429,8 +427,8 @@ left.
 the ``A`` data cycles of the four streams. ``doc/sdram_schedule.rst`` derives it
 from the scheduler. Most of it is refresh, so it depends on how many refresh
 intervals a line spans. At the default ``REFRESH_INTERVAL`` of 468, ``V`` is 16
-for lines of up to 468 SDRAM cycles, 26 up to 936, 32 up to 1404 and 38 beyond,
-so 32 at 720p30 and never more than 38.
+for lines of up to 468 SDRAM cycles, 26 up to 936, 32 up to 1404 and 38 beyond.
+It is 32 at 720p30 and does not exceed 38.
 
 Output and BT.656 formatter
 ---------------------------
@@ -452,13 +450,12 @@ Relative to the line reference of input line ``m`` the formatter sends SAV, then
 ``2 x ACTIVE_LENGTH`` bytes of line ``m - 1``, then EAV, then blanking bytes
 (``80 10`` repeated) until the next SAV. If the first active sample of input
 line ``m`` is captured on rising edge ``k`` of ``afe_clk``, the first active byte
-of line ``m - 1`` is launched on rising edge ``k + 80``. The bench's
-``latency_over_line`` is therefore 80 sample clocks when the lines are exactly
-``LINE_LENGTH`` apart, against the requirement's 96 with one clock kept for
-the pads. Output line ``m`` is active
-(V = 0) when input line ``m - 1`` was active and the lane is frame locked and
-out of reset. Other lines carry blanking bytes between SAV and EAV, with V = 1.
-F is always 0.
+of line ``m - 1`` is launched on rising edge ``k + 80``. The testbench
+figure ``latency_over_line`` is therefore 80 sample clocks when the lines are
+``LINE_LENGTH`` apart, against the limit of 96 with one clock kept for the
+pads. Output line ``m`` is active (V = 0) when input line ``m - 1`` was active
+and the lane is frame locked and out of reset. Other lines carry blanking
+bytes between SAV and EAV, with V = 1. F is always 0.
 
 ========  ======================================================
 Code      Bytes
@@ -516,9 +513,9 @@ The 1 us of the soft reset covers the handshake into the AFE domain and back
 cycles), with margin. The core side of a lane leaves soft reset only after its
 AFE side has left it, which keeps the input FIFO's two sides consistent. During
 ``rst_n`` the video pins hold the values given above. After either reset the
-first access that a port accepts is a valid one: the FIFOs are empty, the first
-line start begins a new line, and the formatter sends blanking until the lane is
-frame locked again.
+first access that a port accepts is a valid one. The FIFOs are empty, the first
+line start begins a new line, and the formatter sends blanking until the lane
+is frame locked again.
 
 BIST
 ----
@@ -541,8 +538,8 @@ stream running at the start, a read of ``STATUS`` whose 8th rising ``spi_sclk``
 edge is first sampled 5129 edges or more later shows BIST done and not busy,
 and an earlier read shows it busy.
 
-A start (``BIST_CONTROL``) is accepted only while both lanes are in soft reset,
-otherwise it is refused and ``STATUS.bist_refused`` is set. From an accepted
+A start (``BIST_CONTROL``) is accepted only while both lanes are in soft reset.
+Otherwise it is refused and ``STATUS.bist_refused`` is set. From an accepted
 start until the last ``A_BIST_EN`` change has completed, both lanes are held in
 reset whatever their soft reset bits say, and the scheduler has aborted their
 streams. Every memory enable is low for one cycle on each side of each
@@ -569,22 +566,24 @@ only if all three bounds hold:
    H - ACTIVE_START >= ((A0 + A1)/2 + V + 8) * f_afe / 60 MHz
 
 with ``V`` from `SDRAM scheduler`_ for the line's duration. The first bound
-comes from the output rate. The second is the SDRAM schedule: in one line the scheduler moves both lanes' reads and writes
-(``A0/4`` and ``A1/4`` words each) plus ``V`` cycles of overhead. With both
-lanes alike it reads ``(A + V) * f_afe / 60 MHz``. The third keeps reference
-reads on time: requests are served in order of arrival, so a read can wait
-behind both write-backs, and it has only the part of the line after
-``ACTIVE_START`` to complete. At 720p30 the first bound binds (3300 against
-2568, 1641 and 2940 for the others). In the burst run, with ``f_afe`` at
+comes from the output rate. The second is the SDRAM schedule. In one line the
+scheduler moves the reads and writes of both lanes (``A0/4`` and ``A1/4`` words
+each) plus ``V`` cycles of overhead. With both lanes alike it reads
+``(A + V) * f_afe / 60 MHz``. The third keeps reference reads on time. Because
+requests are served in order of arrival, a read can wait behind both
+write-backs, and it has only the part of the line after ``ACTIVE_START`` to
+complete. At 720p30 the first bound binds (3300 against 2568, 1641 and 2940 for
+the others). In the burst run, with ``f_afe`` at
 120 MHz and ``A = 1280`` (1360 SDRAM cycles a line, ``V = 32``), the SDRAM
 bounds bind: ``H >= 2624`` and ``H - ACTIVE_START >= 2640``. The small test
 frames (``A = 64``, ``H = 200``) have ``V = 16`` and meet all three.
-The second bound assumes that both lanes' lines last about the same time, as
-they do when both cameras run the same standard. Lanes of different line
-rates need ``H`` of each lane long enough for the other lane's streams that
-can fall into one of its lines.
-A lane whose reference arrives late passes that line through unfiltered, which
-also covers one lane changing its geometry before the other.
+
+The second bound assumes that the lines of both lanes last about the same
+time, as they do when both cameras run the same standard. Lanes of different
+line rates need ``H`` of each lane long enough for the streams of the other
+lane that can fall into one of its lines. A lane whose reference arrives late
+passes that line through unfiltered, which also covers one lane changing its
+geometry before the other.
 
 Clocks and modes
 ----------------
@@ -598,11 +597,11 @@ Clock (SDC name)   Source                                  Func      Shift      
 ``sdram_clk``      generated on port ``sdram_clk``         16.667                 16.667
 ``vout0_clk``,     generated on those ports from           13.468                 13.468
 ``vout1_clk``      ``clk_afe``
-``clk_shift0-3``   generated at the four group clock                40 ns
+``clk_shift0-3``   generated at the four group clock                 40 ns
                    gates
 =================  ======================================  ========  ===========  ========
 
-``test_clock_control`` holds the clock structure: the four group clock gates
+``test_clock_control`` contains the clock structure: the four group clock gates
 that split ``clk_core`` into the group trees, the divider for ``clk_sdram``, and
 the clock muxes that move the AFE and SDRAM registers onto group clocks in test
 mode (lane 0's AFE registers onto group 1, lane 1's and the SDRAM registers
@@ -626,8 +625,8 @@ as shift, so a path from group ``g`` to group ``g+1`` captures one quarter
 period after launch and every path between groups is timed in the shift mode
 with ``scan_en`` left free. The tester changes ``scan_en`` 4 to 6 ns after a
 test clock edge, because it reaches every group within one test clock period.
-Flip-flops of the clock divider and of the test clock counter are not scanned. In test mode the synchronized resets follow
-``rst_n`` directly.
+Flip-flops of the clock divider and of the test clock counter are not scanned.
+In test mode the synchronized resets follow ``rst_n`` directly.
 
 Scan
 ----
@@ -704,9 +703,9 @@ RTL freeze
 
 The RTL is frozen at ``CHROMA_TAPS = 5``. The synthesized netlist holds 63,400
 logic cells (ABC buffers aside) and 12,592 flip-flops, 1.09 mm\ :sup:`2`, which
-is about twice the plan's estimate (the first synthesis at 9 taps had 68,900).
+is about twice the first estimate (the first synthesis at 9 taps had 68,900).
 With every flip-flop counted in its scan version the cells take 1.28 mm\
-:sup:`2`. The die side then follows from the plan's rule:
+:sup:`2`. The die side then follows from the sizing rule in `Floorplan`_:
 
 =========================================  ============
 Figure                                     Value
@@ -720,7 +719,7 @@ die side (core-limited)                    2772 um
 
 The core margin is 51 um to the pad ring, and the pads sit 140 um inside the
 die edge for the bond pads and the seal ring. The outline is fixed at these
-figures: ``flow/floorplan.tcl`` sets the 2772 um side as a constant and only
+figures. ``flow/floorplan.tcl`` sets the 2772 um side as a constant and only
 prints the utilization that the current netlist gives, so that a later change
 cannot move it. Later RTL changes need a reason from a report, a review or a
 failing test.
@@ -752,8 +751,8 @@ arrival to the latest late one beside it.
 Spine
   The pad's output runs east along the south band, then north through the
   strip gaps to the center band, about 2.0 mm. A buf_16 stands at each corner
-  and at most 500 um apart, never in a strip. The spine ends at the four group
-  gates, the divider and the test clock counter.
+  and at most 500 um apart, and none is placed in a strip. The spine ends at
+  the four group gates, the divider and the test clock counter.
 
 Distribution
   Each group gate drives a buf_16 root beside it. The root drives one band
@@ -761,19 +760,20 @@ Distribution
   Each band driver drives one tap for each column of the core (a quarter of
   its width) in which the group has clock pins, placed at the middle of those
   pins. Segments longer than 450 um get repeaters, on the spine's line through
-  the strip gaps and along the middle of the band. Every cell is a buf_16.
+  the strip gaps and along the middle of the band. All of these cells are
+  buf_16.
 
 Local trees
   The tree builder grows a tree below each tap and below each clock gate, with
-  clusters of at most 8 sinks within 60 um, because the kit's fanout limit of
+  clusters of at most 8 sinks within 60 um, because the PDK fanout limit of
   8 holds on clock nets too. A clock gate's output is weak, so where the
   builder gives it a single root buffer, the gate moves next to that buffer.
 
 Balancing
-  The builder balances each tree on its own, so a register behind a clock gate
-  comes later than its ungated neighbours by the gate and its tree. Every
-  branch whose latest sink is more than 0.2 ns ahead of the domain's latest
-  gets delay cells at its input. An early tap is delayed as a whole, so the
+  The builder balances each tree separately, and a register behind a clock
+  gate therefore comes later than its ungated neighbours by the gate and its
+  tree. Each branch whose latest sink is more than 0.2 ns ahead of the
+  domain's latest gets delay cells at its input. An early tap is delayed as a whole, so the
   distribution's taps match in arrival.
 
 Routed rebalance
@@ -795,13 +795,13 @@ The other clocks follow from the same structure:
   the muxes take their group clocks right at the group roots, so the AFE
   registers start level with the rest of their group.
 * ``clk_sdram`` comes from the divider at the spine's end through the SDRAM
-  clock mux and one builder tree to the north band. Every path between
-  ``clk_core`` and ``clk_sdram`` is synchronous, so the divider's clock pin is
-  delayed until the latest ``clk_sdram`` register lands with the latest
+  clock mux and one builder tree to the north band. Because every path
+  between ``clk_core`` and ``clk_sdram`` is synchronous, the divider's clock pin
+  is delayed until the latest ``clk_sdram`` register lands with the latest
   ``clk_core`` register. The forwarded ``sdram_clk`` is a leaf of that tree.
 * In test mode each clock mux takes its group clock from the group's root,
-  level with the group's own distribution, so each ``clk_shiftN`` domain is
-  one group tree and has the same budget as ``clk_core``.
+  level with the distribution of that group. Each ``clk_shiftN`` domain is
+  therefore one group tree and has the same budget as ``clk_core``.
 
 The insertion budget at the slow corner, from the stage delays of R2 (run
 record ``route-2.rst``):
@@ -819,8 +819,8 @@ clock gate and its tree                     0.50      3.10
 margin for routing                          0.40      3.50
 ==========================================  ========  ==========
 
-Ungated registers are delayed to the gated ones' arrival, so every sink is
-planned between 2.6 and 3.1 ns at placement. In R2 the routed tree came
+Ungated registers are delayed to the arrival of the gated ones, and every sink
+is planned between 2.6 and 3.1 ns at placement. In R2 the routed tree came
 0.3 to 0.9 ns later than its placement estimate, the most where a clock gate
 drove a long wire, which is why the gates move to their tree roots.
 
@@ -833,8 +833,8 @@ join the grid by stacked vias, and Metal5 straps over each SRAM strip join the
 SRAMs' Metal4 supply pins to TopMetal1. TopMetal2 lines wider than 5 um keep
 5 um to their neighbours where they run side by side for over 50 um (TM2.bR),
 the ring included. The static drop must stay within 24 mV (2%) on each rail at
-1.25 times the functional workload and at 1.25 times the shift power. The chip
-is flat, so the whole budget is its own.
+1.25 times the functional workload and at 1.25 times the shift power. Because
+the chip is flat, its one level takes the whole budget.
 
 Revisions since RTL freeze
 --------------------------
@@ -845,9 +845,9 @@ are to the constraints, the physical design and this specification.
 ==========  ===================================================================
 Commit      Change
 ==========  ===================================================================
-9681803     Metal1 rails stop 1 um short of every SRAM; the spine on the
-            default wire rule; SDRAM output delay chains; corner-true ECO
-            rounds.
+9681803     Metal1 rails stop 1 um short of every SRAM. The spine uses the
+            default wire rule, and the SDRAM outputs get delay chains. The
+            ECO rounds load one corner per session.
 c74dac8     The tester drives ``scan_en`` 4 to 6 ns after the test clock
             edge.
 5a35183     Designed clock distribution (`Clock distribution`_), with skew

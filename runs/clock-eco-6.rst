@@ -1,15 +1,15 @@
 T6: clock-net split ahead of the clock round, on R5's routed database
 =====================================================================
 
-The fourth attempt at the specification's clock limits (3.5 ns insertion,
-0.6 ns skew, slow corner). It began with a reading of R5's final database
-with F5's parasitics, ``func`` and ``shift`` at the slow corner.
+T6 is the fourth attempt at the specification's clock limits (3.5 ns
+insertion, 0.6 ns skew, slow corner). It began with a reading of R5's final
+database with F5's parasitics, ``func`` and ``shift`` at the slow corner.
 
 What R5's paths show
 --------------------
 
 In ``func``, 57 of the 11,091 ``clk_core`` sinks end after 3.5 ns and 42
-before 3.0 ns; the latest sink alone sets the skew. Nearly every sink after
+before 3.0 ns. The latest sink alone sets the skew. Nearly every sink after
 3.45 ns sits below a buffer that the fast ECO round added to split a clock
 net over the fanout limit, and below one or more balance cells that the clock
 round had placed before that split existed:
@@ -34,12 +34,12 @@ therefore end 0.53 ns later in ``shift`` than in ``func``, where they end by
 The trial
 ---------
 
-``flow/eco_clock.tcl`` with two changes on top of commit 7180c8c, not
-committed: the fanout split moved from the fast round to the start of the
-clock round, routed and extracted at the slow corner there before the windows
-are measured; and a balance cell removed only where its input net keeps a
-fanout of 8 or less. Figures are the round's own, on the flow's extraction
-scaled to the slow corner.
+The trial ran ``flow/eco_clock.tcl`` with two uncommitted changes on top of
+commit 7180c8c. The fanout split moved from the fast round to the start of the
+clock round, where it is routed and extracted at the slow corner before the
+windows are measured. A balance cell is removed only where its input net keeps
+a fanout of 8 or less. Figures are those of the round, on the flow's
+extraction scaled to the slow corner.
 
 =============================  ==================  ==================
 Item                           R5 (clock round)    T6
@@ -58,9 +58,9 @@ R5's. The second detailed route of the session, after the window's edits,
 stopped with a crash in the router's pin access (signal 11), so a split
 ahead of the windows would need a stage of its own.
 
-What it decided: the split stays in the fast round and the clock round stays
-as in R5; T6 was not carried on. Closing both limits needs the tree stage:
-clock muxes fed from the group gate rather than the group root, the sample
-clock trees balanced for both modes, and the split made before the tree's
-own balancing. That reruns the flow from the tree stage, and the item stays
+The split stays in the fast round and the clock round stays as in R5. T6 was
+not carried on. Closing both limits needs changes in the tree stage: clock
+muxes fed from the group gate rather than the group root, the sample clock
+trees balanced for both modes, and the split made before the tree
+balancing. That reruns the flow from the tree stage, and the item stays
 open in ``signoff/pending``.

@@ -1,10 +1,10 @@
 T3: clock distribution trials on R2's placement
 ================================================
 
-Five trials of the new clock stage (``flow/cts.tcl``) on R2's placed database,
-each judged at the tree stage with the placement estimate at the slow corner,
-before any routing. R2's own tree had its latest register at 4.11 ns there and
-at 5.01 ns after routing, and its clock report showed why:
+Five trials of the new clock stage (``flow/cts.tcl``) ran on R2's placed
+database. Each was judged at the tree stage with the placement estimate at the
+slow corner, before any routing. The tree of R2 had its latest register at
+4.11 ns there and at 5.01 ns after routing, and its clock report showed why:
 
 .. code-block:: text
 
@@ -14,9 +14,9 @@ at 5.01 ns after routing, and its clock report showed why:
    _232916_/GCLK          11.795  clock gate driving 0.209 pF, slew 1.31 ns
    clk_far26384/X         12.809  latest register, 5.01 ns after its edge
 
-The clock gates sat at their registers' middle while the builder put their
-tree's root elsewhere, so the gate's weak output drove the long wire. The
-divider and the test clock counter sat at the spine's end.
+The clock gates sat in the middle of their registers while the builder put
+the root of their tree elsewhere, so the weak gate output drove the long wire.
+The divider and the test clock counter sat at the spine's end.
 
 ===========  ==================================================  ==============
 Trial        Change                                              Latest clk_core
@@ -33,15 +33,15 @@ e            AFE muxes back at the spine's end, counter          3.87 ns
              delayed last
 ===========  ==================================================  ==============
 
-Trial a showed that the builder leaves alone a net driven by a buffer of its
-own list, so the buf_16 taps drove up to 1.09 pF of clock pins directly. With
+Trial a showed that the builder leaves alone a net driven by a buffer from
+its list, so the buf_16 taps drove up to 1.09 pF of clock pins directly. With
 buf_8 taps it grew the local trees. Trial c took the latest register from a
 gated branch, four levels below a 256-register gate, to 3.78 ns, but the
 builder had carried the unfixed mux roots to the middle of their sinks,
 1.0 mm from the muxes (AFE clock slew 0.96 ns at the root's input), and the
 balancing had put 2.4 ns of delay cells ahead of the divider, because a
 far-register buffer made it look like an early branch. Trial d fixed both. In
-trial e the AFE muxes went back beside the group gates, because the plan
+trial e the AFE muxes went back beside the group gates, because the design
 review (row C1) showed that in test mode the AFE registers would otherwise
 arrive up to 1 ns after the rest of their group.
 

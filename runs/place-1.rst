@@ -18,10 +18,10 @@ Two findings decided the next run.
 
 The only setup miss is the SDRAM read capture (``sdram_dq`` to
 ``u_phy/phy_dq_in``). The port entry of the specification's limits gives
-``sdram_dq`` both an ``sg13g2_buf_4`` driver and a 10 pF load. The port is
-bidirectional, so the timer lets the weak driver charge the 10 pF and the pad
-sees a 12.8 ns input transition. No other path is close, and the design cannot
-help it. It stays open with that reason.
+``sdram_dq`` both an ``sg13g2_buf_4`` driver and a 10 pF load. Because the
+port is bidirectional, the timer lets the weak driver charge the 10 pF, and
+the pad sees a 12.8 ns input transition. No other path is close, and the
+design cannot help it. It stays open with that reason.
 
 The four scan groups held 3291, 2741, 3291 and 3262 flip-flops, so the 16
 chains ran from 685 to 823 flops, 20% apart against the 5% target. We counted
@@ -31,4 +31,5 @@ groups 0 and 3, the scheduler onto group 1, SPI, global registers and BIST
 onto group 2, and the test-mode clock muxes so that lane 0's AFE side shifts
 on group 1 and lane 1's AFE side and the SDRAM PHY on group 2.
 
-Not checked in this run: IR drop, clock slew and insertion delay (no tree yet).
+IR drop, clock slew and insertion delay were not checked in this run, because
+there was no clock tree yet.

@@ -3,7 +3,7 @@ P2: placement with the rebalanced scan groups
 
 Same flow as P1 on the RTL with the new clock assignment (commit 5db7b34). The
 groups now hold 3183, 3184, 3094 and 3125 flip-flops, and the floorplan check
-passes every item:
+passes all items:
 
 .. code-block:: text
 
@@ -27,5 +27,5 @@ The slow-corner miss is still only the ``sdram_dq`` capture of P1. The worst
 ``clk_core`` path is +0.12 ns, from the comb line memory's macro output into its
 read-data row. The fast-corner setup misses (-0.19 to -0.30 ns) are the
 encoder's write data into the write buffer macro, whose fast view has the
-larger setup time, and are left for the repair after the clock tree, as is
-hold.
+larger setup time. They are left for the repair after the clock tree, and so
+is hold.

@@ -1,11 +1,11 @@
 R2: second routed layout
 ========================
 
-The flow of R1 with the fixes that F1 called for, from the power grid on
-(8 threads, about two and a half hours to GDS). The netlist is S1's synthesis
-at five chroma taps; the RTL's only later change is the line writer's loop form
-of commit c02dadb, the same logic, which the sign-off equivalence check of F2
-compares against.
+R2 runs the flow of R1 with the fixes that F1 called for, from the power grid
+on (8 threads, about two and a half hours to GDS). The netlist is the S1
+synthesis at five chroma taps. The only later RTL change is the loop form of
+the line writer in commit c02dadb, which is the same logic, and the sign-off
+equivalence check of F2 compares against it.
 
 What changed against R1:
 
@@ -54,8 +54,8 @@ chains are sized in short final steps:
 
 After routing, sign-off's extraction left 7 of 53 outputs up to 0.56 ns short
 of hold at the fast corner while the worst setup slack at the slow corner was
-+0.34 ns, on other bits. The last ECO round spends each pad input's own slow
-setup slack on short delay cells where its fast hold is short.
++0.34 ns, on other bits. The last ECO round spends the slow setup slack of
+each pad input on short delay cells where its fast hold is short.
 
 Scan enable
 -----------
@@ -80,7 +80,7 @@ Sign-off's parasitics
 ---------------------
 
 Sign-off checks of the routed and the first ECO databases (``--only
-parasitics,slack,clocks,electrical``) showed what the flow's own timing did
+parasitics,slack,clocks,electrical``) showed what the flow timing did
 not: up to 0.58 ns of ``clk_core`` setup misses and SRAM input slews up to
 2.4 ns at the slow corner. The flow's extraction is nominal, while sign-off
 takes the slow corner's capacitance 12% higher and the fast corner's 12%
@@ -104,7 +104,7 @@ Every round ends with no router violation and no antenna violation.
 Against R1
 ----------
 
-Both columns are the signoff command's own figures (F1 on R1, F2 on R2).
+Both columns are figures from the signoff command (F1 on R1, F2 on R2).
 
 ======================================  ==============  ==============
 Item                                    F1 (R1)         F2 (R2)
@@ -121,7 +121,7 @@ DRC and density                         9 rules fail    clean
 ======================================  ==============  ==============
 
 The SDRAM read capture (-17.09 ns) is the limits' port model and is unchanged.
-The own clock report shows what balancing at placement leaves after routing:
-5.01 ns of ``clk_core`` insertion and 4.00 ns of skew, most of it between the
-divider flip-flop ahead of the group gates and the latest group leaf. That and
-the last tens of picoseconds of hold are the next round's work.
+The project clock report shows what balancing at placement leaves after
+routing. ``clk_core`` has 5.01 ns of insertion and 4.00 ns of skew, most of it
+between the divider flip-flop ahead of the group gates and the latest group
+leaf. That and the last tens of picoseconds of hold are the next round's work.

@@ -5,8 +5,8 @@ The flow of commit 5a35183, with the shift-mode SDRAM data window of commit
 f2248e5, from synthesis to GDS (8 threads). The clock stage is trial e of T3:
 regional taps in five bands by four columns, gates beside their tree roots,
 the divider one spine stage ahead of the gates. The build folder was lost
-with the machine, so the figures below are those written down while it
-stood; the database itself was not kept.
+with the machine. The figures below are those written down while it stood,
+and the database itself was not kept.
 
 Tree and output chains
 ----------------------
@@ -66,25 +66,27 @@ had reported:
 - PASS: lock, design, size, structure, bench (16 of 16), placement, antenna,
   equiv, grid, coverage, parasitics, crossings, corners, constrained,
   exceptions, sdc, macros, mutants.
-- slack, open: setup +1.43 ns (``func``, slow) and +5.60 ns (fast), hold
-  +1.08 ns (slow) and +0.35 ns (fast); in ``shift`` at the slow corner
-  -1.318 ns on the test-mode ``rst_n`` path (8.91 ns through a chain of
+- slack, open. Setup is +1.43 ns (``func``, slow) and +5.60 ns (fast), and
+  hold +1.08 ns (slow) and +0.35 ns (fast). In ``shift`` at the slow corner
+  the test-mode ``rst_n`` path has -1.318 ns (8.91 ns through a chain of
   ``sg13g2_buf_1`` cells into an SRAM interface register's ``RESET_B``,
-  against its 8.0 ns limit); shift hold at the fast corner +0.108 ns. The
+  against its 8.0 ns limit). Shift hold at the fast corner is +0.108 ns. The
   SDRAM read capture of F2 (-17.09 ns) is gone with the input transition that
   the limits now ask for.
-- electrical, open: slew at the slow corner on 38 pins of nine high-fanout
-  nets and their loads (up to 2.99 ns against 2.507 ns), on the SRAM inputs
-  ``A_DIN[7]`` (1.59 ns against 0.595 ns), ``A_DIN[19]``, ``A_DIN[20]`` and
-  ``A_BIST_ADDR[7]``; capacitance 342.7 fF against 300 fF on one wire
-  buffer; fanout 9 against 8 on one buffer of the ``rst_n`` tree.
-- clocks: FAIL, 36 of 37 items.
+- electrical, open. Slew at the slow corner is over the limit on 38 pins of
+  nine high-fanout nets and their loads (up to 2.99 ns against 2.507 ns) and
+  on the SRAM inputs ``A_DIN[7]`` (1.59 ns against 0.595 ns), ``A_DIN[19]``,
+  ``A_DIN[20]`` and ``A_BIST_ADDR[7]``. One wire buffer drives 342.7 fF
+  against 300 fF, and one buffer of the ``rst_n`` tree has a fanout of 9
+  against 8.
+- clocks, FAIL in 36 of 37 items.
 
 What it decided
 ---------------
 
 - The clock distribution needs a step after routing that puts each branch
-  back into its window with routed parasitics: ``flow/eco_clock.tcl`` (T4).
-- The electrical misses and the test-mode reset path are the shift mode's at
-  the slow corner, which no ECO round loaded alone: ``flow/eco_signoff.tcl``
-  loads exactly that.
+  back into its window with routed parasitics. This became
+  ``flow/eco_clock.tcl`` (T4).
+- The electrical misses and the test-mode reset path belong to the shift mode
+  at the slow corner, which no ECO round loaded alone. ``flow/eco_signoff.tcl``
+  loads that mode and corner.

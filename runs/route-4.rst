@@ -1,11 +1,11 @@
 R4: routed layout with the clock rebalance round
 ================================================
 
-The flow of commit 67d185e from an empty build folder (8 threads, 2 hours 7
-minutes to GDS): R3's flow with the clock rebalance after detailed routing
-(``flow/eco_clock.tcl``) and a last round in shift mode at the slow corner
-(``flow/eco_signoff.tcl``). F4t is the signoff command's timing groups on it
-(``--only parasitics,slack,clocks,electrical``).
+R4 runs the flow of commit 67d185e from an empty build folder (8 threads,
+2 hours 7 minutes to GDS). This is the flow of R3 with the clock rebalance
+after detailed routing (``flow/eco_clock.tcl``) and a last round in shift mode
+at the slow corner (``flow/eco_signoff.tcl``). F4t is the timing groups of the
+signoff command on it (``--only parasitics,slack,clocks,electrical``).
 
 Tree, global and detailed route
 -------------------------------
@@ -36,22 +36,22 @@ ECO rounds: ``func`` 217 cells, ``shift`` 364, slow round 105, fast round
 Sign-off's timing (F4t)
 -----------------------
 
-- clocks: every item passes, so its open row goes.
+- clocks: all items pass, and the open row for clocks is removed.
 - slack: setup +0.187 ns (``func``, slow), +0.351 ns (``shift``, slow, the
   test-mode ``rst_n`` path, which F3 had at -1.318 ns on R3). Hold misses only
   on the video outputs against their forwarded clocks: -0.136 ns at the fast
   corner (8 of 53 outputs) and -0.019 ns at the typical corner, on
-  ``vout0_d[1]``. The flow's own timing gives the same -0.136 ns, but every
-  round leaves these outputs out of repair, since repair_timing does not
-  handle a path whose capture clock is the data of another output, and only
-  the SDRAM outputs had a hold step of their own.
-- electrical: slew at the slow corner on 22 pins (six weak gates driving long
-  single nets, up to 3.50 ns against 2.51 ns, and SRAM inputs up to 0.745 ns
-  against 0.595 ns), which repair_design reports as repaired without changing
-  them; one SRAM input at the typical corner (0.485 ns against 0.476 ns); and
-  the 16 ``sdram_dq`` pads at 10.29 pF against the 10 pF range of their
-  delay tables, the board's 10 pF plus the bidirectional pad's own input
-  capacitance.
+  ``vout0_d[1]``. The flow timing gives the same -0.136 ns, but no round
+  repairs these outputs. repair_timing does not handle a path whose capture
+  clock is the data of another output, and only the SDRAM outputs had a
+  separate hold step.
+- electrical: slew at the slow corner is over the limit on 22 pins (six weak
+  gates driving long single nets, up to 3.50 ns against 2.51 ns, and SRAM
+  inputs up to 0.745 ns against 0.595 ns), which repair_design reports as
+  repaired without changing them. One SRAM input is over at the typical
+  corner (0.485 ns against 0.476 ns). The 16 ``sdram_dq`` pads are at
+  10.29 pF against the 10 pF range of their delay tables, which is the
+  board's 10 pF plus the input capacitance of the bidirectional pad.
 
 The project's clock report with sign-off's parasitics (slow corner):
 
@@ -70,7 +70,8 @@ clk_shift3     2.963 to 3.374      0.411
 Every domain passes at the fast corner. The latest ``clk_core`` sink sits
 below a clock gate 270 um from its registers, two ``sg13g2_buf_2`` balance
 cells and a fanout split that the fast round added after the rebalance had
-measured the branch, which is how the rebalance's 3.529 ns became 3.664 ns.
+measured the branch. This is how the 3.529 ns of the rebalance became
+3.664 ns.
 
 What it decided
 ---------------
@@ -84,5 +85,5 @@ What it decided
   vary from layout to layout (8.91 ns on R3, 7.32 ns on R4).
 - A trial of the last round alone on a copy of R4 stopped in its finishing
   step, because its script was edited while it ran. No figure comes from it.
-- The fanout split belongs before the rebalance; that change was not made in
+- The fanout split belongs before the rebalance. That change was not made in
   this pass (see the open items).

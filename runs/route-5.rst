@@ -2,13 +2,13 @@ R5 and F5: closing layout and sign-off run
 ==========================================
 
 R5 is R4 from its shift-mode ECO round on, with the last rounds of commit
-ea36c2f: the fast round also gives the video outputs delay cells for hold,
+ea36c2f. The fast round also gives the video outputs delay cells for hold,
 and the last round buffers what repair_design leaves over the slew limit and
 repairs the test-mode reset against 6.5 ns. Every stage before those rounds
 is R4's, built from an empty folder, and the flow files are those of the
 release commit, so ``make gds`` from a clean checkout rebuilds the same
 layout at 8 threads. F5 is ``signoff run signoff/kerala_tnr.toml --record``
-on it, and the project's own checks ran beside it (``make own-checks``).
+on it, and the project checks ran beside it (``make own-checks``).
 
 ECO rounds
 ----------
@@ -95,6 +95,6 @@ Open
   place each gate at its registers. This is the third attempt at the target
   after R2 and R3, so the item stays listed with this figure.
 - The 16 ``sdram_dq`` pads read 10.29 pF against their tables' 10 pF, which
-  is the board's 10 pF plus the pad's own 0.27 pF input capacitance. No
-  bidirectional pad of the kit has a wider table, and ``make pad-load``
+  is the board's 10 pF plus the 0.27 pF input capacitance of the pad. No
+  bidirectional pad in the PDK has a wider table, and ``make pad-load``
   holds the board load to the tables' range (listed as a 'tool:' row).

@@ -2,8 +2,8 @@ F1: first full sign-off run
 ===========================
 
 ``signoff run`` on the R1 layout (snapshot of ``final.odb``, ``final.gds`` and
-the synthesized netlist), with ``patience = 3``. Every check ran; the ones that
-read the final netlist stopped at its first line:
+the synthesized netlist), with ``patience = 3``. Every check ran, but the
+ones that read the final netlist stopped at its first line:
 
 .. code-block:: text
 
@@ -35,5 +35,5 @@ lvs             fail     Metal1 touching the SRAMs' inner Metal1 at their edges
 ==============  =======  ==============================================================
 
 The run's DRC and density results were still being computed when this record
-was written; ``signoff/pending`` says so. The open items stand in
+was written, and ``signoff/pending`` says so. The open items stand in
 ``signoff/pending`` with these figures.

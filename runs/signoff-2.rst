@@ -33,13 +33,14 @@ drc             pass     kit deck and density rules, no marker (3624 s)
 Follow-up runs
 --------------
 
-G2 (``--only gatesim``, commit b1ffbb4): the video checker had armed on an
-edge of ``rst_n`` at time zero, before any reset, and judged a random byte
-at 8 ns. With arming on a later release every run passes, 24 of 24. B2
-(``make bench``) passes 16 of 16 on the same commit.
+The final netlist failed in gate simulation because the video checker had
+armed on an edge of ``rst_n`` at time zero, before any reset, and judged a
+random byte at 8 ns. With arming on a later release, G2 (``--only gatesim``,
+commit b1ffbb4) passes every run, 24 of 24. B2 (``make bench``) passes 16 of
+16 on the same commit.
 
-C2 (``--only crossings``): with the synchronisers, the reset schemes of each
-mode and the two held-data schemes listed, every crossing item passes.
+With the synchronizers, the reset schemes of each mode and the two held-data
+schemes listed, C2 (``--only crossings``) passes every crossing item.
 
 Open
 ----
@@ -48,8 +49,8 @@ The SDRAM read capture stays open under the limits' port model. The last
 hold misses are tens of picoseconds at the fast corner and the slews are on
 one long net and two SRAM inputs. Both call for one more ECO round on the
 routed database. The clock trees miss the insertion and skew targets by a
-wide margin (``signoff/pending``, own clock report), because the divider and
-slot counter sit ahead of the group gates and the group trees were balanced
-only at placement. The mutant survivors printed by the run (write feed,
-burst phase, comb filter, BIST state, scheduler, line reader, late counter)
-have no stronger test yet.
+wide margin (``signoff/pending`` and the clock report script), because the
+divider and slot counter sit ahead of the group gates and the group trees
+were balanced only at placement. The mutant survivors printed by the run
+(write feed, burst phase, comb filter, BIST state, scheduler, line reader,
+late counter) have no stronger test yet.

@@ -2,7 +2,7 @@ S1: first synthesis of the full RTL
 ===================================
 
 The first flat synthesis of the whole chip (ORFS with ``ABC_AREA = 1``, slow
-corner library, ``CHROMA_TAPS = 9``) gave twice the planned size.
+corner library, ``CHROMA_TAPS = 9``) gave twice the estimated size.
 
 .. code-block:: text
 
@@ -11,8 +11,9 @@ corner library, ``CHROMA_TAPS = 9``) gave twice the planned size.
     13306 6.52E+05   sg13g2_dfrbpq_1
 
 Without the ABC buffers that is about 68,900 logic cells and 1.17 mm2, against
-the plan's 32,000 cells and 0.75 mm2. The flip-flops alone are 13,306, against
-about 6,200 planned. A count per unit from the RTL showed where they sit:
+an estimate of 32,000 cells and 0.75 mm2. The flip-flops alone are 13,306,
+against about 6,200 estimated. A count per unit from the RTL showed where they
+sit:
 
 =====================================  ==========  =====================================
 Unit (per lane unless noted)           Flip-flops  Why
@@ -25,11 +26,13 @@ lane register bank (each of two)       613         live registers and core-side 
 =====================================  ==========  =====================================
 
 The specification accepts any odd ``CHROMA_TAPS`` from 5 to 13 with the same
-throughput, so we set it to 5, the length nearest the plan, and regenerated the
-bench's cases. The next synthesis (in run P1) gave 63,400 cells, 1.09 mm2 and
-12,592 flip-flops. The rest of the excess is structure that the specification
-asks for (shadows, the parameter handshake, prefetch for single-port
-memories), so the die grows instead: the core at 52% utilization after SRAM
-halos needs 2030 um, against 1950 um for the pad-limited ring.
+throughput, so we set it to 5, the length nearest the estimate, and
+regenerated the testbench cases. The next synthesis (in run P1) gave 63,400
+cells, 1.09 mm2 and 12,592 flip-flops. The rest of the excess is structure
+that the specification asks for (shadows, the parameter handshake, prefetch
+for single-port memories), so the die grows instead. The core at 52%
+utilization after SRAM halos needs 2030 um, against 1950 um for the
+pad-limited ring.
 
-Not measured in this run: timing, since synthesis maps against an ideal clock.
+Timing was not measured in this run, because synthesis maps against an ideal
+clock.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Memory BIST on a kerala_tnr netlist (NETLIST=file.v), fault-free and with one faulty memory at a time
+# Memory BIST on a netlist, fault-free and with one faulty memory at a time
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -23,7 +23,7 @@ echo "netlist $netlist"
 scripts/gate_models.sh "$out" || fail "no cell models"
 
 # Faulty memory model
-# A copy of the kit's model, in which the instance named by the testbench
+# A copy of the PDK model in which the instance named by the testbench
 # reads bit 0 as 1. March C- reads zeros at every address, so the fault is
 # seen in its first read pass.
 python3 - "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$out/sram_core_faulty.v" <<'EOF' || fail "SRAM model not patched"

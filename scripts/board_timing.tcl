@@ -1,4 +1,4 @@
-# Timing at the pins for the board or tester, one mode at one corner (DB, SPEF_DIR, CORNER, MODE, SDC_DIR)
+# Timing at the pins for the board or tester, one mode at one corner
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -15,8 +15,8 @@ if {![file exists $sdc_dir/$mode.sdc]} {
   check_fail BOARD "$sdc_dir/$mode.sdc is missing"
 }
 
-# Only signoff's extraction at this corner is good enough for figures that a
-# board is laid out from, so the estimates of load_corner count as a failure.
+# Require the sign-off extraction at this corner, because a board is laid out
+# from these figures. The estimates of load_corner count as a failure.
 if {[dict exists $corner_views $corner]} {
   set spef_file $spef_dir/[lindex [dict get $corner_views $corner] 3].spef
   if {![file exists $spef_file]} {
@@ -137,9 +137,9 @@ foreach name $unused_pins {
   }
 }
 
-# The worst paths through one port, one for each path group, read from the
-# timer's own report: the ideal launch and capture edges, the network delay of
-# each side's clock, the external delay of the SDC and the slack.
+# Worst path through one port for each path group, read from the timer
+# report. Each keeps the ideal launch and capture edges, the network delay of
+# the launch and capture clocks, the external delay of the SDC and the slack.
 proc path_reports {args} {
   sta::redirect_string_begin
   report_checks {*}$args -format full -digits 4

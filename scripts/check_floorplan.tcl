@@ -1,4 +1,4 @@
-# Placed kerala_tnr held to its floorplan and scan targets (DB=file.odb for another database)
+# Placed kerala_tnr held to its floorplan and scan targets
 
 set db_file [expr {[info exists ::env(DB)] ? $::env(DB) : "build/kerala_tnr/3_place.odb"}]
 read_db $db_file
@@ -231,9 +231,9 @@ if {$intruders == 0} {
 }
 
 # Pad sides
-# West: AFE; north: SDRAM data and clock; east: SDRAM address and command, SPI,
-# reset; south: core clock, video, test pins. The core clock pad is the first
-# pad from the southwest corner.
+# AFE on the west, SDRAM data and clock on the north, SDRAM address and
+# command, SPI and reset on the east, and core clock, video and test pins on
+# the south. The core clock pad is the first pad from the southwest corner.
 set sides {
   W {afe0_d afe1_d afe_clk}
   N {sdram_dq sdram_dqm sdram_clk sdram_cke}
@@ -321,8 +321,8 @@ if {$wrong == 0} {
 
 # Routing layers
 # Every signal and clock wire of the routed database stays on Metal1 to Metal5.
-# The bond pads and the pad cells' own geometry are not wires of the database
-# and are not counted.
+# The bond pads and the geometry inside the pad cells are not wires of the
+# database and are not counted.
 set tech [ord::get_db_tech]
 set top_signal [[$tech findLayer Metal5] getRoutingLevel]
 if {[$block getMaxRoutingLayer] > $top_signal} {
@@ -435,9 +435,9 @@ proc load_pins {iterm} {
   return [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
 }
 
-# Next scan pin after a chain pin: the flop's scan input or the chain's output
-# mux, searched through buffer trees, because repair may put the scan net
-# behind any branch of a buffered functional net.
+# Next scan pin after a chain pin, which is a flop scan input or the chain
+# output mux. The search goes through buffer trees, because repair may put the
+# scan net behind any branch of a buffered functional net.
 proc scan_successor {iterm k} {
   set frontier [list $iterm]
   for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
@@ -463,8 +463,8 @@ proc scan_successor {iterm k} {
   return ""
 }
 
-# Clock group of a register: trace its clock back to a group gate, through
-# buffers, inferred gates and the test-mode side of the clock muxes.
+# Clock group of a register, traced back to a group gate through buffers,
+# inferred gates and the test-mode side of the clock muxes.
 proc clock_group {inst} {
   set iterm [$inst findITerm CLK]
   for {set step 0} {$step < 50} {incr step} {

@@ -1,4 +1,4 @@
-# Clock insertion delay and skew of one mode at one corner (MODE, CORNER, DB, SPEF_DIR)
+# Clock insertion delay and skew of one mode at one corner
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -17,10 +17,10 @@ set_propagated_clock [all_clocks]
 
 # Sinks
 # Every register and SRAM clock pin, grouped by the clock that reaches it.
-# Latency is the arrival at the pin less the clock's own edge, so that a
-# staggered shift clock counts from its own edge at the clk_core pad. The
-# divider's register is a node of the clk_sdram tree, whose only data path is
-# to itself, so it is listed on its own and is no sink of clk_core.
+# Latency is the arrival at the pin less the edge of its clock, so that a
+# staggered shift clock counts from its edge at the clk_core pad. The divider
+# register is a node of the clk_sdram tree and its only data path is to
+# itself. It is listed separately and is not a sink of clk_core.
 set divider_pin [get_pins {u_core/u_test_clock/u_divider/toggle_q$_DFF_PN0_/CLK}]
 if {[llength $divider_pin] != 1} {
   check_fail CLOCK "the divider register is missing"

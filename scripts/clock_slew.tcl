@@ -1,4 +1,4 @@
-# Clock-tree slew against the SDC's set_max_transition -clock_path, one mode at one corner (MODE, CORNER, DB, SDC_DIR)
+# Clock-tree slew against set_max_transition -clock_path, one mode at one corner
 
 set mode $::env(MODE)
 set corner $::env(CORNER)

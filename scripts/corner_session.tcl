@@ -1,4 +1,4 @@
-# One corner's views, a database and its parasitics, for the project's own checks
+# Views, database and parasitics of one corner for the project checks
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -14,9 +14,9 @@ proc check_fail {label message} {
   exit 1
 }
 
-# Reads the views of one corner and the database, then parasitics: signoff's
-# extraction where a full run has written it, else the flow's own estimate.
-# Returns a line that says which.
+# Reads the views of one corner, the database and its parasitics, and returns
+# a line that names the parasitics. These come from the sign-off extraction
+# where a full run has written it, and otherwise from the flow.
 proc load_corner {label corner db_file spef_dir} {
   global platform corner_views
   if {![dict exists $corner_views $corner]} {

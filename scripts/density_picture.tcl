@@ -1,4 +1,4 @@
-# Shape list of the standard-cell density for draw_picture.py (DB, SHAPES)
+# Shape list of the standard-cell density for draw_picture.py
 
 set db_file [expr {[info exists ::env(DB)] ? $::env(DB) : "build/kerala_tnr/final.odb"}]
 read_db $db_file

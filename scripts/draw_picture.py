@@ -53,8 +53,8 @@ view.set_config("grid-visible", "false")
 view.set_config("text-font", "2")
 view.set_config("apply-text-trans", "true")
 
-# Text is drawn in the view's text colour, but the small mark at its origin is
-# drawn in its layer's colour, which is why text goes on a white layer.
+# Put text on a white layer, because the small mark at its origin takes the
+# layer colour while the text itself takes the text colour of the view.
 view.set_config("text-color", "#202020")
 view.show_layout(layout, False)
 view.clear_layers()

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Cell models for netlist simulation, from the kit's typical Liberty
+# Cell models for netlist simulation from the typical Liberty
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

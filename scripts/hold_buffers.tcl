@@ -1,4 +1,4 @@
-# Area of the hold repair's cells against the standard cell area (DB, HOLD_PATTERN)
+# Area of the hold repair cells against the standard cell area
 
 set db_file [expr {[info exists ::env(DB)] ? $::env(DB) : "build/kerala_tnr/final.odb"}]
 # repair_timing -hold names the buffers that it adds hold1, hold2 and so on.

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Board load of each output pad against the range of its delay tables.
 
-Stands in for the capacitance items of sign-off's electrical check on the
-bidirectional pads: that check adds the pad pin's own input capacitance to the
-board load, while the pad's tables are indexed by the load outside the cell.
+Stands in for the capacitance items of the sign-off electrical check on the
+bidirectional pads. That check adds the input capacitance of the pad pin to the
+board load, while the pad tables are indexed by the load outside the cell.
 Here the load is the SDC's set_load on the port, per mode, and the range is
 the largest load index of the pad pin's timing tables, per corner.
 

@@ -143,7 +143,7 @@ def hold_buffer_table(checks, run):
 
 
 # Static IR drop
-# The signoff command reports each rail at the workload's own power, the
+# The signoff command reports each rail at the workload power, and the
 # shift check at the shift power and at 1.25 times it. The limit is 24 mV at
 # 1.25 times either load, and a static drop scales with the load.
 def ir_table(report, checks, run, checks_run):

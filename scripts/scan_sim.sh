@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift and capture simulation of a kerala_tnr netlist (NETLIST=file.v)
+# Scan shift and capture simulation of a netlist
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -67,8 +67,9 @@ cat "$out/sim.log"
 grep -q "^SCAN PASS" "$out/sim.log" || fail "no SCAN PASS in $out/sim.log"
 
 # Activity run
-# Only the netlist's own nets are traced. Most of its names begin with an
-# underscore, which Verilator leaves out of a trace unless told otherwise.
+# Only the nets of the netlist itself are traced. Most of their names begin
+# with an underscore, which Verilator leaves out of a trace unless told
+# otherwise.
 status=0
 timeout "$seconds" "$out/obj/scan_shift" +activity="$out/shift.vcd" > "$out/activity.log" 2>&1 || status=$?
 [ $status -eq 0 ] || fail "activity run exited with $status"

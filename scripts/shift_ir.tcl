@@ -1,4 +1,4 @@
-# Static IR drop at 1.25 times the shift power, fed from the core supply pads (DB, ACTIVITY, SPEF_DIR)
+# Static IR drop at 1.25 times the shift power, fed from the core supply pads
 
 set db_file [expr {[info exists ::env(DB)] ? $::env(DB) : "build/kerala_tnr/final.odb"}]
 set activity [expr {[info exists ::env(ACTIVITY)] ? $::env(ACTIVITY) : "build/checks/shift_ir/activity.tsv"}]
@@ -52,8 +52,8 @@ if {$share < 95.0} {
   check_fail "SHIFT IR" "activity for only [format %.1f $share]% of the nets"
 }
 
-# The pads draw their own switching current from the I/O supply, so their
-# pins are set still, which leaves them out of the core load.
+# Set the pad pins still to leave them out of the core load, because the pads
+# draw their switching current from the I/O supply.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isPad]} {
     foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
@@ -73,7 +73,7 @@ puts [format "FIGURE shift_power_mw %.2f" [expr {$total * 1000}]]
 
 # Sources
 # One square over each VDD or VSS pad cell, which takes in the ring's
-# straps into the pad. The pads' own resistance is left out.
+# straps into the pad. The resistance of the pads themselves is left out.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
