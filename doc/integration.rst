@@ -42,7 +42,7 @@ BIST
 
 BIST runs from the SPI registers at the full core clock and needs both lanes in
 soft reset. Write 1 to ``BIST_CONTROL``, wait at least 60 us (the test takes
-about 51 us including the start-up and drain cycles), and then read ``STATUS``
+5129 core clock cycles, about 43 us), and then read ``STATUS``
 and ``BIST_RESULT``. A start with a lane running is refused and flagged in
 ``STATUS[10]``. BIST clears the valid bits of the frame buffers, so the next
 frame of each lane is passed through.

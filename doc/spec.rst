@@ -7,7 +7,7 @@ BT.656-style 4:2:2. It replaces the old 3D-comb part on DVR boards and keeps its
 pinout. The previous filtered frame of each channel is held in an external
 16-bit SDR SDRAM at 4 bits per pixel and serves as the reference for the next
 frame. The chip is one flat design in IHP SG13G2: a 100-pad ring around about
-32,000 standard cells and ten single-port SRAMs, with a 120 MHz core clock.
+63,000 logic cells and ten single-port SRAMs, with a 120 MHz core clock.
 
 Ports and registers are specified in ``interface.rst``. Every formula below is
 bit-exact and is implemented the same way in the reference model (``model/``)
@@ -572,11 +572,12 @@ each) plus ``V`` cycles of overhead. With both lanes alike it reads
 ``(A + V) * f_afe / 60 MHz``. The third keeps reference reads on time. Because
 requests are served in order of arrival, a read can wait behind both
 write-backs, and it has only the part of the line after ``ACTIVE_START`` to
-complete. At 720p30 the first bound binds (3300 against 2568, 1641 and 2940 for
-the others). In the burst run, with ``f_afe`` at
-120 MHz and ``A = 1280`` (1360 SDRAM cycles a line, ``V = 32``), the SDRAM
-bounds bind: ``H >= 2624`` and ``H - ACTIVE_START >= 2640``. The small test
-frames (``A = 64``, ``H = 200``) have ``V = 16`` and meet all three.
+complete. At 720p30 the first bound binds. The output needs lines of 2568
+sample clocks (they have 3300), the SDRAM schedule needs 1624, and the read
+window of 2940 sample clocks needs 1634 (``sdram_schedule.rst``). In the burst
+run, with ``f_afe`` at 120 MHz, ``A = 1280`` and lines of 2720 sample clocks
+(1360 SDRAM cycles, ``V = 32``), the SDRAM bounds bind: ``H >= 2624`` and
+``H - ACTIVE_START >= 2640``. The small test frames (``A = 64``, ``H = 200``) have ``V = 16`` and meet all three.
 
 The second bound assumes that the lines of both lanes last about the same
 time, as they do when both cameras run the same standard. Lanes of different
@@ -651,8 +652,8 @@ Group  Units
        control, lane 1 register bank
 =====  =====================================================================
 
-The assignment was trimmed from the first synthesis (12,585 scan flip-flops)
-to 3183, 3184, 3091 and 3127 flip-flops in groups 0 to 3. In functional mode
+The assignment splits the 12,585 scan flip-flops of the frozen netlist into
+groups of 3183, 3184, 3094 and 3125 flip-flops (groups 0 to 3, run P2). In functional mode
 all of them are ``clk_core``, so the grouping changes no timing there.
 
 The stitching script balances the chains, orders each by placement, and ends no
@@ -666,10 +667,10 @@ The die is square. Its side is the larger of the pad-limited ring and a core at
 180 um corners and 140 um of bond pad and seal ring offset, which gives about
 2.7 mm. The SRAMs take 1.01 mm\ :sup:`2` (four 512x64 at 784.48 x 191.34 um,
 four 512x32 at 416.64 x 191.34 um, two 512x16 at 236.8 x 191.34 um), or about
-1.65 mm\ :sup:`2` with 40 um halos. With about 0.75 mm\ :sup:`2` of cells at 52%
-the core would be about 1.76 mm square, so the die is pad-limited, with a core
-of about 1.95 mm square. The exact figures are fixed at RTL freeze from the
-synthesized netlist (see `RTL freeze`_).
+1.65 mm\ :sup:`2` with 40 um halos. The first estimate of 0.75 mm\ :sup:`2` of cells
+would have left the die pad-limited, with a core of about 1.95 mm square. The
+frozen netlist is larger, and the die is core-limited at 2772 um (see `RTL
+freeze`_).
 
 The lanes are mirrored about the horizontal center line, lane 0 in the south
 half and lane 1 in the north half, each flowing from the AFE pads on the west
@@ -784,6 +785,9 @@ Routed rebalance
   leaves 0.1 ns for the other corners. It removes balance cells from branches
   that end late, where the branch still ends inside the window without them,
   and puts delay cells ahead of branches and single sinks that end early.
+  The fast ECO round then splits the clock nets that the builder left over
+  the fanout limit of 8, which adds a stage to about 50 branches after they
+  were measured here (R5).
 
 The other clocks follow from the same structure:
 
@@ -791,17 +795,19 @@ The other clocks follow from the same structure:
   AFE clock muxes sit beside the group gates. Each mux drives a buf_8 root,
   and the builder grows one tree below it, which serves the lane's capture at
   the west edge and its formatter in the south band. The forwarded
-  ``vout0_clk`` and ``vout1_clk`` are leaves of the same trees. In test mode
-  the muxes take their group clocks right at the group roots, so the AFE
-  registers start level with the rest of their group.
+  ``vout0_clk`` and ``vout1_clk`` are leaves of the same trees.
 * ``clk_sdram`` comes from the divider at the spine's end through the SDRAM
   clock mux and one builder tree to the north band. Because every path
   between ``clk_core`` and ``clk_sdram`` is synchronous, the divider's clock pin
   is delayed until the latest ``clk_sdram`` register lands with the latest
   ``clk_core`` register. The forwarded ``sdram_clk`` is a leaf of that tree.
 * In test mode each clock mux takes its group clock from the group's root,
-  level with the distribution of that group. Each ``clk_shiftN`` domain is
-  therefore one group tree and has the same budget as ``clk_core``.
+  and each ``clk_shiftN`` domain is one group tree with the budget of
+  ``clk_core``. The group root is later than the ``afe_clk`` path, though. At
+  the slow corner the test input of an AFE mux sees its clock at 1.62 ns and
+  the functional input at 1.09 ns (R5), so the AFE registers end 0.53 ns
+  later in ``shift`` than in ``func`` and break the budget of groups 1 and 2.
+  This is an open item (``runs/clock-eco-6.rst``).
 
 The insertion budget at the slow corner, from the stage delays of R2 (run
 record ``route-2.rst``):
