@@ -64,3 +64,27 @@ muxes fed from the group gate rather than the group root, the sample clock
 trees balanced for both modes, and the split made before the tree
 balancing. That reruns the flow from the tree stage, and the item stays
 open in ``signoff/pending``.
+
+T7: test clock taken at the group gate
+--------------------------------------
+
+The tree stage alone on R5's placed database, with each clock mux's test
+input on the group gate's output in place of the group root's, at 6 threads on
+top of commit b68f02f and not committed. The figures are
+``scripts/clock_report.tcl`` at the slow corner with the placement estimate,
+which reads later than the routed layout, beside R5's own tree stage.
+
+==========================================  ==========  ==========
+Latest sink at the tree stage (slow)        R5          T7
+==========================================  ==========  ==========
+``clk_core``, ``func``                      3.825 ns    3.891 ns
+``clk_shift1`` (lane 0 input FIFO)          4.161 ns    4.017 ns
+``clk_shift2`` (lane 1 sync)                4.040 ns    3.945 ns
+``clk_shift1`` less ``clk_core``            0.336 ns    0.126 ns
+==========================================  ==========  ==========
+
+The test input then reaches the sample-clock registers about 0.2 ns earlier,
+which closes two thirds of their lag behind the core registers. The other
+third is the mux and its root buffer, which the core registers do not pass.
+On R5's routed figures that would still leave ``clk_shift2`` near 3.6 ns, so
+T7 was not carried on to routing.

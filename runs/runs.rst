@@ -191,3 +191,13 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      - crash in the second detailed route
      -
      - ``clock-eco-6.rst``
+   * - T7
+     - b68f02f, trial edits
+     - tree stage on R5's placement with the test clock taken at the group gate
+     - clk_shift1 ends 4.017 against 4.161 (placement estimate)
+     -
+     -
+     -
+     -
+     -
+     - ``clock-eco-6.rst``
