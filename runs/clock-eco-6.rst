@@ -1,5 +1,5 @@
-T6: clock-net split ahead of the clock round, on R5's routed database
-=====================================================================
+T6 and T7: clock trials on R5
+=============================
 
 T6 is the fourth attempt at the specification's clock limits (3.5 ns
 insertion, 0.6 ns skew, slow corner). It began with a reading of R5's final
@@ -31,8 +31,8 @@ from the group root, whose clock reaches the mux input at 1.62 ns, against
 therefore end 0.53 ns later in ``shift`` than in ``func``, where they end by
 3.27 ns.
 
-The trial
----------
+T6: clock-net split ahead of the clock round
+--------------------------------------------
 
 The trial ran ``flow/eco_clock.tcl`` with two uncommitted changes on top of
 commit 7180c8c. The fanout split moved from the fast round to the start of the
