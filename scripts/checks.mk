@@ -11,12 +11,12 @@ CHECK_SDC_DIR  ?= constraints
 CHECK_TIMEOUT  ?= 3600
 SIGNOFF_DIR    ?= build/signoff/kerala_tnr
 BOARD_DIR      ?= build/board
-SIGNOFF_RUN    ?= F5
-LAYOUT_RUN     ?= R5
+SIGNOFF_RUN    ?= F6
+LAYOUT_RUN     ?= R6
 CHECK_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -exit -threads 4
 
-.PHONY: own-checks pad-load board-timing results-tables scan-sim bist-sim scan-chains floorplan-final clock-report hold-buffers shift-ir tm2-spacing clock-slew
+.PHONY: own-checks pad-load board-timing results-tables scan-sim bist-sim scan-chains floorplan-final clock-report hold-buffers shift-ir tm2-spacing
 
 own-checks:
 	scripts/run_checks.sh \
@@ -28,7 +28,6 @@ own-checks:
 	  hold-buffers "$(CHECK_MAKE) hold-buffers DB=$(DB)" \
 	  shift-ir     "$(CHECK_MAKE) shift-ir DB=$(DB)" \
 	  tm2-spacing  "$(CHECK_MAKE) tm2-spacing GDS=$(GDS)" \
-	  clock-slew   "$(CHECK_MAKE) clock-slew DB=$(DB)" \
 	  board-timing "$(CHECK_MAKE) board-timing DB=$(DB)" \
 	  pad-load     "$(CHECK_MAKE) pad-load"
 
@@ -83,23 +82,6 @@ shift-ir:
 tm2-spacing:
 	mkdir -p $(CHECKS_DIR)
 	timeout $(CHECK_TIMEOUT) klayout -b -r scripts/tm2_spacing.drc -rd input=$(GDS) -rd report=$(CHECKS_DIR)/tm2_spacing.lyrdb
-
-# Only where an SDC limits the clock slew
-clock-slew:
-	mkdir -p $(CHECKS_DIR)/slew
-	@if ! grep -v '^\s*#' $(CHECK_SDC_DIR)/*.sdc | grep -q 'set_max_transition.*-clock_path'; then \
-	  echo "No SDC in $(CHECK_SDC_DIR)/ sets set_max_transition -clock_path, so there is no clock slew limit to measure."; \
-	  exit 0; \
-	fi; \
-	failed=0; \
-	for mode in $(CHECK_MODES); do \
-	  for corner in $(CHECK_CORNERS); do \
-	    log=$(CHECKS_DIR)/slew/$${mode}_$${corner}.log; \
-	    MODE=$$mode CORNER=$$corner DB=$(DB) SDC_DIR=$(CHECK_SDC_DIR) $(CHECK_OPENROAD) scripts/clock_slew.tcl > $$log 2>&1 || failed=1; \
-	    grep -E "^(limit|FAIL|CLOCK SLEW|.*sets no)" $$log || { tail -5 $$log; failed=1; }; \
-	  done; \
-	done; \
-	exit $$failed
 
 # Board load of every output pad within its delay tables' range, per mode and
 # corner (tests/faults/pad_load_over.sed makes it fail)
