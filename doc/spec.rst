@@ -869,5 +869,7 @@ f2248e5     The tester drives ``sdram_dq`` 4 to 6 ns after group 2's edge in
 ea36c2f     The fast ECO round gives the video outputs delay cells for hold
             against their forwarded clocks, and the last round buffers the
             nets that repair_design leaves over the slew limit.
+b68f02f     This specification states the late test input of the sample-clock
+            muxes and corrects the 720p30 bounds, the burst run's line, the
+            scan groups and the BIST duration.
 ==========  ===================================================================
-

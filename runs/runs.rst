@@ -201,3 +201,43 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      -
      -
      - ``clock-eco-6.rst``
+   * - R6
+     - 7180c8c
+     - ``make signoff`` from a clean checkout, GDS (the release layout, equal to R5)
+     - see F6
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     - ``route-6.rst``
+   * - F6
+     - 7180c8c
+     - full sign-off of R6 in ``make signoff``, beside F6r
+     - +0.250 (func); shift +0.903
+     -
+     - +0.003 (fast)
+     -
+     - 0 (PDK deck, density)
+     -
+     - ``route-6.rst``
+   * - F6r
+     - 7180c8c
+     - ``signoff run --release`` on R6, beside F6
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``route-6.rst``
+   * - F6b
+     - 7180c8c
+     - ``--only rtl`` on R6, alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``route-6.rst``
