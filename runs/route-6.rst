@@ -88,8 +88,10 @@ at this size, which F6 ran and passed. Every other check matches F6.
 Own checks
 ----------
 
-``make own-checks`` on R6 with F6's parasitics gave the figures of R5 in
-every check. Ten passed and ``clock-report`` failed:
+The own checks ran inside ``make signoff`` after F6, on R6 with F6's
+parasitics, and gave the figures of R5 in every check. Ten passed and
+``clock-report`` failed, so ``make signoff`` ended with an error, as it must
+while a check fails:
 
 .. code-block:: text
 

@@ -127,4 +127,6 @@ rounds, finishing and fill, about two and a half hours at 8 threads), `make hand
 (`doc/integration.rst`), `make model-check`, `make bench`, `make mutants`,
 `make own-checks` (the project's own sign-off scripts), `make results-tables`
 and `make signoff` (everything, then the full `signoff run` and the own
-checks). `build/` holds every result and may be a link to a cache folder.
+checks). `build/` holds every result and may be a link to a cache folder. A
+stage is redone when the content of its scripts or constraints changes, not
+their dates (digests in `build/kerala_tnr/digests`).
