@@ -17,13 +17,13 @@ and the placement density of the same layout are in `runs/r5_clock.png` and
 `runs/r5_density.png`.
 
 The RTL is frozen (specification, section RTL freeze). Release 1.0 is the
-commit that carries this README. Its layout, R6, was built by `make signoff`
-from a clean checkout of commit 7180c8c. The commits after it change
-documents, run records, the wording of `signoff/pending`, script comments,
-the default run names of the own checks and the rule by which `make` decides
-to redo a stage. They also drop an own clock-slew script that measured nothing
-and stood beside the signoff command's clock slew item. None of them changes
-the design, constraints, flow scripts or sign-off configuration.
+commit that carries this README (tag `v1.0`). Its layout, R6, was built by
+`make signoff` from a clean checkout of commit 7180c8c. The commits after it
+change documents, run records, the wording of `signoff/pending`, script
+comments, the default run names of the own checks and the rule by which `make`
+decides to redo a stage. They also drop an own clock-slew script that measured
+nothing and stood beside the signoff command's clock slew item. None of them
+changes the design, constraints, flow scripts or sign-off configuration.
 
 **The design is not signed off.** The release run F6 (`make signoff` on R6)
 gave SIGNOFF FAIL. Its `rtl` check failed while the release-bar run F6r ran
