@@ -50,6 +50,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 [get_ports {afe_clk afe0_d[*] afe1_d[*] 
 set_input_transition -max 2.5 [get_ports {sdram_dq[*]}]
 set_input_transition -min 0.7 [get_ports {sdram_dq[*]}]
 set_load 10.0 [all_outputs]
+# One x16 SDRAM data pin and its trace load each data line. The pad's tables
+# end at 10 pF on its net, which also holds the pad's own 0.27 pF.
+set_load 9.5 [get_ports {sdram_dq[*]}]
 set_load 5.0 [get_ports spi_miso]
 
 # AFE data

@@ -51,10 +51,25 @@ Board timing
 
 All budgets are at the chip's pins, against the clock at its own pin, and hold
 at both the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
-In functional and BIST modes every input except ``sdram_dq`` is timed with a
-driver of the strength of the kit's ``sg13g2_buf_4``, and every output with
-10 pF of board load (5 pF on ``spi_miso``). The memory drives ``sdram_dq`` in a
-read, so those pins take the memory's edge instead (see `SDRAM`_).
+In every mode each input except ``sdram_dq`` is timed with a driver of the
+strength of the kit's ``sg13g2_buf_4``, and each output with the largest board
+load in the table below. The memory drives ``sdram_dq`` in a read, so those
+pins take the memory's edge instead (see `SDRAM`_).
+
+==========================================  ===============  =========================================
+Pins                                        Max board load   Note
+==========================================  ===============  =========================================
+``sdram_dq[15:0]``                          9.5 pF           one x16 SDRAM data pin (4.0 to 6.5 pF)
+                                                             and its trace
+other SDRAM pins, ``vout*``, forwarded      10 pF
+clocks
+``spi_miso``                                5 pF
+==========================================  ===============  =========================================
+
+The data lines carry less than the other outputs because the bidirectional
+pad's delay tables end at 10 pF on the pad net, and that net also holds the
+pad's own input capacitance of 0.27 pF. A board that puts more on a data line
+is outside the timing below.
 
 ==================  ===========================  ==========  ==========  =====================================
 Interface           Reference                    Max         Min         Note

@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 """Board load of each output pad against the range of its delay tables.
 
-Stands in for the capacitance items of the sign-off electrical check on the
-bidirectional pads. That check adds the input capacitance of the pad pin to the
-board load, while the pad tables are indexed by the load outside the cell.
-Here the load is the SDC's set_load on the port, per mode, and the range is
-the largest load index of the pad pin's timing tables, per corner.
+The load is the SDC's set_load on the port, per mode, and the range is the
+largest load index of the pad pin's timing tables, per corner. A board load
+in the SDC that the pad's tables do not reach fails here before any timing
+run.
 
 Usage: pad_load.py --rtl rtl/kerala_tnr.sv --lib LIB [--lib LIB ...] SDC [SDC ...]
 """

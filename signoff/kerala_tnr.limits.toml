@@ -103,13 +103,16 @@ load_ff = 10000
 # The memory drives these lines in a read. No core cell can stand for its
 # output driver behind the board load, so no driver is named here, and the
 # read edge at the pad is set in the SDC from the memory's output slew.
+# Each line carries one x16 SDR SDRAM's data pin (4.0 to 6.5 pF) and its
+# trace: 9.5 pF. The bidirectional pad's delay tables end at 10 pF on the
+# pad net, which also holds the pad's own input capacitance.
 [[timing.port]]
 name = "sdram_dq*"
 modes = ["func", "bist"]
 input_ns = [0.0, 8.3]
 output_ns = [0.0, 7.5]
 against = "pin"
-load_ff = 10000
+load_ff = 9500
 
 # SDRAM address and command
 [[timing.port]]
@@ -156,7 +159,13 @@ name = ["afe_clk", "afe*_d*", "clk_core", "rst_n", "test_mode", "scan_en", "spi_
 modes = ["func", "shift", "bist"]
 driver = "sg13g2_buf_4"
 
-# Electrical only: the board load on every pin, in every mode
+# Electrical only: the SDRAM data load in shift, as in the other modes
+[[timing.port]]
+name = "sdram_dq*"
+modes = ["shift"]
+load_ff = 9500
+
+# Electrical only: the board load on every other pin, in every mode
 [[timing.port]]
 name = "*"
 modes = ["func", "shift", "bist"]
