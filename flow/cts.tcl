@@ -218,15 +218,17 @@ proc off_strips {y} {
 # Group distribution
 # Each group gate drives a root buffer beside it. The root drives one band
 # driver on the spine's line for each band that holds the group's registers,
-# and each band driver drives two taps in each column of its band, at the
-# middle of the group's clock pins there: one for the clock gates, one for the
-# registers and SRAMs. A gated register then sits as many levels below the
-# band as an ungated one, because its gate hangs on a small tree of its own. Segments over 600 um get repeaters,
-# on the spine's line through the strip gaps and along the band's middle.
-# The trunk cells are buf_16 and the taps buf_8, which is not in the builder's
-# list, so that the builder grows trees below the taps only. The taps' arrivals are then
-# matched by the latency balancing below, which delays an early tap's whole
-# region, and the builder grows the local trees from the taps only.
+# and each band driver drives the taps of its band. In each column of a band
+# one tap at the middle of the group's register and SRAM clock pins there
+# takes a builder tree. The clock gates of the column hang on gate taps
+# directly, up to 8 to a tap, because nine in ten registers are gated and the
+# builder's two levels above the gates would make every gated register that
+# much later. Segments over 600 um get repeaters, on the spine's line through
+# the strip gaps and along the band's middle. The trunk and gate-tap cells are
+# buf_16 and the register taps buf_8, which is not in the builder's list, so
+# that the builder grows trees below the register taps only. The taps'
+# arrivals are then matched by the latency balancing below, which delays an
+# early tap's whole region.
 set repeater_span 600.0
 set tap_nets {}
 set group_roots {}
@@ -258,18 +260,18 @@ proc repeat_segment {net driver_point load_iterm load_point name} {
   }
 }
 
-foreach inst $group_gates {
-  set group [string index [regsub {.*u_group_gate} [$inst getName] ""] 0]
-  set net [[$inst findITerm GCLK] getNet]
-  lassign [$inst getLocation] gate_x gate_y
-  set gate_point [list [microns $gate_x] [microns [expr {$gate_y - $row_height}]]]
-
+# Taps of one clock net in each region that holds its clock pins, and the
+# trunk from a root buffer at root_point to them. With band drivers, each band
+# has one on the line x = lane_x. Without, the root drives the taps' ribs
+# itself, one stage less, which a clock mux's tree uses to make up for the mux.
+# Such a root takes at most 8 taps, and more taps get more roots side by side.
+proc distribute {net root_point lane_x suffix root_name band_drivers} {
   set regions [dict create]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [[$iterm getInst] getLocation] x y
     set band [band_of [microns $y]]
-    set column [expr {min($columns - 1, int(([microns $x] - $core_x0) / $column_width))}]
+    set column [expr {min($::columns - 1, int(([microns $x] - $::core_x0) / $::column_width))}]
     dict lappend regions [list $band $column] $iterm
   }
 
@@ -290,60 +292,113 @@ foreach inst $group_gates {
         lappend others $iterm
       }
     }
-    lassign [lindex $bands $band] low high
+    lassign [lindex $::bands $band] low high
     set tap_x [expr {$sum_x / [llength $iterms]}]
     set tap_y [expr {min($high - 10, max($low + 10, $sum_y / [llength $iterms]))}]
-    foreach {kind pins} [list clk_tap $others clk_gate_tap $gates] {
-      if {[llength $pins] == 0} continue
-      set tap [trunk_buffer $net $pins [list $tap_x $tap_y] $kind$group sg13g2_buf_8]
-      lappend tap_nets [[$tap findITerm X] getNet]
+    if {[llength $others] > 0} {
+      set tap [trunk_buffer $net $others [list $tap_x $tap_y] clk_tap$suffix sg13g2_buf_8]
+      lappend ::tap_nets [[$tap findITerm X] getNet]
       dict lappend band_taps $band [list $tap $tap_x $tap_y]
+    }
+
+    # Gate taps drive up to 8 gates each, in strips 150 um wide
+    set keyed {}
+    foreach iterm $gates {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend keyed [list [expr {int([microns $x] / 150)}] $y $iterm]
+    }
+    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    set chunks [expr {int(ceil([llength $ordered] / 8.0))}]
+    for {set chunk 0} {$chunk < $chunks} {incr chunk} {
+      set members [lrange $ordered [expr {$chunk * [llength $ordered] / $chunks}] [expr {($chunk + 1) * [llength $ordered] / $chunks - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + [microns $x]}]
+        set sum_y [expr {$sum_y + [microns $y]}]
+      }
+      set gate_x [expr {$sum_x / [llength $members]}]
+      set gate_y [expr {min($high - 10, max($low + 10, $sum_y / [llength $members]))}]
+      set tap [trunk_buffer $net $members [list $gate_x $gate_y] clk_gate_tap$suffix]
+      dict lappend band_taps $band [list $tap $gate_x $gate_y]
     }
   }
 
-  set band_drivers {}
+  set taps [concat {*}[dict values $band_taps]]
+  if {!$band_drivers} {
+    set roots [expr {int(ceil([llength $taps] / 8.0))}]
+    for {set index 0} {$index < $roots} {incr index} {
+      set share [lrange $taps [expr {$index * [llength $taps] / $roots}] [expr {($index + 1) * [llength $taps] / $roots - 1}]]
+      set root [trunk_buffer $net [lmap tap $share {[lindex $tap 0] findITerm A}] $root_point $root_name]
+      set root_net [[$root findITerm X] getNet]
+      foreach tap $share {
+        lassign $tap tap_inst tap_x tap_y
+        repeat_segment $root_net $root_point [$tap_inst findITerm A] [list $tap_x $tap_y] clk_rib$suffix
+      }
+    }
+    puts [format "%s: %d taps on %d roots, no band drivers" $root_name [llength $taps] $roots]
+    return $root
+  }
+
+  set drivers {}
   dict for {band taps} $band_taps {
-    lassign [lindex $bands $band] low high
-    set band_point [list [expr {$center_x - 30 + 12 * $group}] [expr {($low + $high) / 2}]]
-    set driver [trunk_buffer $net [lmap tap $taps {[lindex $tap 0] findITerm A}] $band_point clk_band$group]
+    lassign [lindex $::bands $band] low high
+    set band_point [list $lane_x [expr {($low + $high) / 2}]]
+    set driver [trunk_buffer $net [lmap tap $taps {[lindex $tap 0] findITerm A}] $band_point clk_band$suffix]
     set driver_net [[$driver findITerm X] getNet]
     foreach tap $taps {
       lassign $tap tap_inst tap_x tap_y
-      repeat_segment $driver_net $band_point [$tap_inst findITerm A] [list $tap_x $tap_y] clk_rib$group
+      repeat_segment $driver_net $band_point [$tap_inst findITerm A] [list $tap_x $tap_y] clk_rib$suffix
     }
-    lappend band_drivers [list $driver $band_point]
+    lappend drivers [list $driver $band_point]
   }
 
-  set root [trunk_buffer $net [lmap driver $band_drivers {[lindex $driver 0] findITerm A}] $gate_point clk_group_root$group]
+  set root [trunk_buffer $net [lmap driver $drivers {[lindex $driver 0] findITerm A}] $root_point $root_name]
   set root_net [[$root findITerm X] getNet]
-  foreach driver $band_drivers {
+  foreach driver $drivers {
     lassign $driver driver_inst band_point
-    repeat_segment $root_net $gate_point [$driver_inst findITerm A] $band_point clk_trunk$group
+    repeat_segment $root_net $root_point [$driver_inst findITerm A] $band_point clk_trunk$suffix
   }
-  dict set group_roots $group $root_net
-  puts [format "group %s: %d taps in %d bands" $group [dict size $regions] [dict size $band_taps]]
+  puts [format "%s: %d taps in %d bands" $root_name [llength [concat {*}[dict values $band_taps]]] [dict size $band_taps]]
+  return $root
+}
+
+# The clock muxes' test inputs leave the group nets until the groups are built.
+set test_inputs {u_afe_mux0 1 u_afe_mux1 2 u_sdram_mux 2}
+foreach {mux group} $test_inputs {
+  [sta::sta_to_db_pin [get_pins u_core/u_test_clock/$mux/u_cell/A1]] disconnect
+}
+foreach inst $group_gates {
+  set group [string index [regsub {.*u_group_gate} [$inst getName] ""] 0]
+  lassign [$inst getLocation] gate_x gate_y
+  set gate_point [list [microns $gate_x] [microns [expr {$gate_y - $row_height}]]]
+  set root [distribute [[$inst findITerm GCLK] getNet] $gate_point [expr {$center_x - 30 + 12 * $group}] $group \
+    clk_group_root$group 1]
+  dict set group_roots $group [[$root findITerm X] getNet]
 }
 detailed_placement
 
 # Test clock inputs
-# In test mode each clock mux takes its group clock from the group's root, so
-# that the AFE and SDRAM trees start level with the group's own distribution.
-foreach {mux group} {u_afe_mux0 1 u_afe_mux1 2 u_sdram_mux 2} {
-  set input [sta::sta_to_db_pin [get_pins u_core/u_test_clock/$mux/u_cell/A1]]
-  $input disconnect
-  $input connect [dict get $group_roots $group]
+# In test mode each clock mux takes its group clock straight from the group
+# gate's output, ahead of the group's root buffer, because the mux stands in
+# for that buffer on the way to its registers.
+foreach {mux group} $test_inputs {
+  set gate [sta::sta_to_db_inst [get_cells u_core/u_test_clock/u_group_gate$group/u_cell]]
+  [sta::sta_to_db_pin [get_pins u_core/u_test_clock/$mux/u_cell/A1]] connect [[$gate findITerm GCLK] getNet]
 }
 
-# Mux roots
-# A clock mux has a weak output, so a buf_8 beside it drives its tree, the
-# forwarded clock's pad included.
-set mux_roots {}
+# Mux trees
+# Each clock mux drives a root buffer beside it and a distribution of its own
+# to the regions of its registers, the forwarded clock's pad included. Its
+# root drives the taps without band drivers, so that in test mode the mux
+# takes the place of the band driver that the group's own registers pass.
+set suffix 4
 foreach inst $clock_muxes {
-  set output [$inst findITerm X]
-  set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
   lassign [$inst getLocation] x y
-  set root [trunk_buffer [$output getNet] $loads [list [microns $x] [microns [expr {$y + $row_height}]]] clk_mux_root sg13g2_buf_8]
-  lappend mux_roots $root
+  distribute [[$inst findITerm X] getNet] [list [microns $x] [microns [expr {$y + $row_height}]]] \
+    [expr {$center_x - 30 + 12 * $suffix}] $suffix clk_mux_root$suffix 0
+  incr suffix
 }
 detailed_placement
 
@@ -356,53 +411,83 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Local trees
-# The builder grows a tree below each tap, each clock gate, each mux root and
-# the AFE clock pad, and leaves the spine and the distribution as they are. The
-# kit's fanout limit of 8 holds on clock nets too. The dummy loads are left out
-# because the builder does not find their master in this kit.
-set local_nets [lmap net $tap_nets {$net getName}]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "sg13g2_slgcp_1" && $inst ni $group_gates} {
-    set net [[$inst findITerm GCLK] getNet]
-  } elseif {$inst in $mux_roots} {
-    set net [[$inst findITerm X] getNet]
-  } else {
-    continue
+# Gate trees
+# Every clock gate other than the group gates stands at the middle of its
+# registers and gets a tree of two levels of its own: leaf buffers at the
+# middle of clusters of at most 8 registers, and root buffers beside the gate
+# that drive at most 8 leaves each. The clusters come from halving the
+# registers across their longer side until at most 8 are left within 150 um,
+# so that no register is far from its leaf. The builder
+# gave the larger gates up to six levels with nodes of 16 to 32 loads, which
+# set the latest registers of the chip. A gate's weak output then sees only
+# the short wires to its roots. A gate that needs more than two roots drives
+# one buf_16 beside it that drives the roots, because four buf_16 inputs on
+# its output cost 0.47 ns at the slow corner, against 0.22 ns for one.
+proc clusters {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] == 1 || ([llength $iterms] <= 8 && $width + $height <= 150 * $::dbu)} {
+    return [list $iterms]
   }
-  if {$net ne "NULL" && [llength [$net getITerms]] > 2} {
-    lappend local_nets [$net getName]
-  }
+  set index [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] $index] $iterm}]
+  set ordered [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [clusters [lrange $ordered 0 [expr {$half - 1}]]] [clusters [lrange $ordered $half end]]]
 }
+
+proc middle {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [microns [expr {$sum_x / [llength $iterms]}]] [microns [expr {$sum_y / [llength $iterms]}]]]
+}
+
+set gate_trees 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $inst in $group_gates} continue
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set sinks [lsearch -all -inline -not -exact [$net getITerms] $output]
+  if {[llength $sinks] == 0} continue
+  set leaves {}
+  foreach cluster [clusters $sinks] {
+    set leaf [trunk_buffer $net $cluster [middle $cluster] clk_leaf sg13g2_buf_8]
+    lappend leaves [$leaf findITerm A]
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set roots {}
+  foreach group [clusters $leaves] {
+    set root [trunk_buffer $net $group [list [microns $gate_x] [microns $gate_y]] clk_gate_root]
+    lappend roots [$root findITerm A]
+  }
+  if {[llength $roots] > 2} {
+    trunk_buffer $net $roots [list [microns $gate_x] [microns $gate_y]] clk_gate_root
+  }
+  incr gate_trees
+}
+puts "Gate trees: $gate_trees"
+detailed_placement
+
+# Local trees
+# The builder grows a tree below each register tap and below the AFE clock
+# pad, and leaves the spine, the distribution and the gate trees as they are.
+# The kit's fanout limit of 8 holds on clock nets too. The dummy loads are
+# left out because the builder does not find their master in this kit.
+set local_nets [lmap net $tap_nets {$net getName}]
 lappend local_nets [[[sta::sta_to_db_pin [get_pins u_pad_afe_clk/p2c]] getNet] getName]
 puts "Local trees: [llength $local_nets] nets"
 clock_tree_synthesis -clk_nets [join $local_nets] \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
-
-# Gates beside their tree roots
-# A clock gate has a weak output, so where the builder gave it a single root
-# buffer, the gate moves next to that buffer. The long wire is then the
-# gate's input, driven by a buf_16 of the tap's tree.
-set moved 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ne "sg13g2_slgcp_1" || $inst in $group_gates} continue
-  set output [$inst findITerm GCLK]
-  set net [$output getNet]
-  if {$net eq "NULL"} continue
-  set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
-  if {[llength $loads] != 1} continue
-  set root [[lindex $loads 0] getInst]
-  if {![string match sg13g2_buf_* [[$root getMaster] getName]]} continue
-  $inst setLocation {*}[$root getLocation]
-  $inst setPlacementStatus PLACED
-  incr moved
-}
-puts "Gates moved to their tree roots: $moved"
-detailed_placement
 
 # Far registers
 # The builder can leave a register on a leaf buffer far away from it, and the
@@ -457,6 +542,101 @@ foreach net [$block getNets] {
   }
 }
 puts "Far registers: $far_buffers buffers"
+
+# Clock-net fanout
+# The builder leaves up to 32 loads on some nodes of a gated tree, and a
+# far-register buffer can take more, against the kit's fanout limit of 8.
+# The loads of such a net are cut into groups of at most 8, nearest first
+# along the rows. A buffer that drives them is copied, one copy beside it for
+# each further group with its input on the same net, so that the branch keeps
+# its depth and each copy drives a lighter load. The copies stand beside the
+# original because its driver can be a clock gate, whose weak output must see
+# a short wire. A net that a gate or a mux drives gets a buf_8 at the middle
+# of each group instead. The passes repeat because a
+# copy adds a load to the net above. All this comes ahead of the balancing, so
+# that no later stage changes a balanced branch.
+proc tree_nets {roots} {
+  set nets {}
+  set seen [dict create]
+  while {[llength $roots] > 0} {
+    set roots [lassign $roots net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A A0 A1 CLK}} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf_|dlygate|slgcp|mux2)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend roots [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set copies 0
+set clock_roots [list [$pad_pin getNet] [[sta::sta_to_db_pin [get_pins u_pad_afe_clk/p2c]] getNet] \
+  [[sta::sta_to_db_pin [get_pins u_core/u_test_clock/u_sdram_mux/u_cell/A0]] getNet]]
+for {set pass 0} {$pass < 6} {incr pass} {
+  set split 0
+  foreach net [tree_nets $clock_roots] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= 8} continue
+    set keyed {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend keyed [list [expr {$y / (20 * $dbu)}] $x $iterm]
+    }
+    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    set groups [expr {int(ceil([llength $ordered] / 8.0))}]
+    set driver_inst [$driver getInst]
+    set copy [string match sg13g2_buf_* [[$driver_inst getMaster] getName]]
+    for {set group [expr {$copy ? 1 : 0}]} {$group < $groups} {incr group} {
+      set members [lrange $ordered [expr {$group * [llength $ordered] / $groups}] [expr {($group + 1) * [llength $ordered] / $groups - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set middle_x [expr {int($sum_x / [llength $members])}]
+      set middle_y [expr {int($sum_y / [llength $members])}]
+      if {$copy} {
+        incr copies
+        set inst [odb::dbInst_create $block [$driver_inst getMaster] clk_copy$copies]
+        $inst setLocation {*}[$driver_inst getLocation]
+        $inst setPlacementStatus PLACED
+        set copy_net [odb::dbNet_create $block clk_copy_net$copies]
+        $copy_net setSigType CLOCK
+        [$inst findITerm A] connect [[$driver_inst findITerm A] getNet]
+        [$inst findITerm X] connect $copy_net
+        foreach iterm $members {
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+      } else {
+        set buffer [insert_buffer -load_pins [pin_list $members] -buffer_cell sg13g2_buf_8 \
+          -location [list [microns $middle_x] [microns $middle_y]] -buffer_name clk_split -net_name clk_split_net]
+        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+      }
+    }
+    incr split
+  }
+  puts "Clock nets over fanout 8, pass $pass: $split, $copies buffer copies so far"
+  if {$split == 0} break
+}
 
 estimate_parasitics -placement
 detailed_placement
@@ -535,7 +715,7 @@ proc delay_input {iterm needed} {
   set cells 0
   set block_pin [[$iterm getInst] isBlock]
   while {$needed - $added > $::balance_step && $cells < 12} {
-    set cell sg13g2_buf_2
+    set cell [expr {$block_pin ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
     foreach {candidate nominal} {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd1_1 0.3} {
       if {!$block_pin && $needed - $added >= $nominal} {
         set cell $candidate
@@ -581,6 +761,11 @@ set domain_roots [dict create \
 # The test clock counter is a branch of six flip-flops at the spine's end. It
 # is delayed last, against the final latest register, because the latest
 # moves while the passes run.
+# In test mode an AFE clock mux passes its group's clock, which reaches the
+# mux later than the AFE clock by the offset below. Each AFE tree is therefore
+# balanced up to the latest clk_core register less its offset, so that its
+# registers land in the group's window in shift and still meet their own
+# domain's limits in the functional mode.
 set ::skip_counter 1
 dict for {clock nets} $domain_roots {
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -588,9 +773,20 @@ dict for {clock nets} $domain_roots {
     set ::branch_latest [dict create]
     set latest [tcl::mathfunc::max {*}[lmap net $nets {latest_below $net}]]
     foreach net $nets {
-      balance_below $net [expr {$latest - 0.2}]
+      set target $latest
+      if {$clock eq "clk_afe"} {
+        set mux [[$net getFirstOutput] getInst]
+        set offset [expr {[get_property [sta_pin [$mux findITerm A1]] arrival_max_rise]
+          - [get_property [sta_pin [$mux findITerm A0]] arrival_max_rise]}]
+        set target [expr {max($latest, $core_latest - $offset)}]
+        puts [format "%s: test clock %.3f ns after the AFE clock, target %.3f ns" [$mux getName] $offset $target]
+      }
+      balance_below $net [expr {$target - 0.2}]
     }
     puts [format "%s pass %d: latest register at %.3f ns, %d delay cells" $clock $pass $latest $::balance_cells]
+    if {$clock eq "clk_core"} {
+      set core_latest $latest
+    }
     if {$::balance_cells == 0} break
   }
 }
@@ -622,6 +818,19 @@ if {$core_latest - $sdram_latest > $::balance_step} {
 }
 puts [format "clk_sdram latest register at %.3f ns against clk_core at %.3f ns, %d cells at the divider" \
   $sdram_latest $core_latest $::balance_cells]
+
+# In test mode the SDRAM mux passes group 2's clock, which reaches it ahead of
+# the divided clock, so its test input is delayed by the difference and the
+# SDRAM registers land in the group as they land with clk_core in the
+# functional mode.
+set mux [sta::sta_to_db_inst [get_cells u_core/u_test_clock/u_sdram_mux/u_cell]]
+set lead [expr {[get_property [sta_pin [$mux findITerm A0]] arrival_max_rise]
+  - [get_property [sta_pin [$mux findITerm A1]] arrival_max_rise]}]
+set ::balance_cells 0
+if {$lead > $::balance_step} {
+  delay_input [$mux findITerm A1] $lead
+}
+puts [format "SDRAM mux test input %.3f ns ahead of the divided clock, %d delay cells" $lead $::balance_cells]
 detailed_placement
 estimate_parasitics -placement
 

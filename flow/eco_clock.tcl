@@ -14,11 +14,13 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Window
 # The tree stage balanced the branches on the placement estimate. Routing moved
-# whole branches by up to 0.4 ns, so each domain is brought back into the
-# specification's window here: no register later than 3.40 ns and none more
-# than 0.5 ns earlier than that, which leaves 0.1 ns for the corners' spread.
-set latest_allowed 3.40
-set window 0.5
+# whole branches by up to 0.4 ns, so each domain is brought back into a window
+# here: no register later than 3.30 ns where a balance cell can be taken out,
+# and none more than 0.45 ns earlier than the latest register that remains.
+# Against the specification's 3.5 ns and 0.6 ns this leaves 0.2 ns and
+# 0.15 ns for the step to sign-off's extraction and for the other corners.
+set latest_allowed 3.30
+set window 0.45
 
 proc sta_pin {iterm} {
   return [get_pins "[string map {\\/ /} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
@@ -85,12 +87,17 @@ proc branch_span {net} {
 
 # Late branches
 # A balance cell whose branch ends after the window loses its delay when the
-# whole branch still ends inside the window without it. The cell nearest the
-# root is taken first.
+# whole branch still ends inside the window without it and its loads fit on
+# its input net within the fanout limit of 8. The cell nearest the root is
+# taken first.
 proc balance_delay {inst} {
   set in [sta_pin [$inst findITerm A]]
   set out [sta_pin [$inst findITerm X]]
   return [expr {[get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]}]
+}
+
+proc fanout {net} {
+  return [llength [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
 }
 
 proc pull_in_branches {net low_limit high_limit} {
@@ -101,7 +108,11 @@ proc pull_in_branches {net low_limit high_limit} {
     if {$below eq "NULL" || ![passes_clock $iterm]} continue
     lassign [branch_span $below] low high
     if {$high <= $high_limit} continue
-    if {[string match clk_balance* [$inst getName]] && $low - [balance_delay $inst] >= $low_limit} {
+    set input_net [$iterm getNet]
+    set added [expr {[dict exists $::added_loads $input_net] ? [dict get $::added_loads $input_net] : 0}]
+    if {[string match clk_balance* [$inst getName]] && $low - [balance_delay $inst] >= $low_limit
+        && [fanout $input_net] + $added - 1 + [fanout $below] <= 8} {
+      dict incr ::added_loads $input_net [expr {[fanout $below] - 1}]
       lappend ::removals $inst
       continue
     }
@@ -152,6 +163,7 @@ dict for {clock root} $roots {
   puts [format "%s before: %.3f to %.3f ns" $clock $low $high]
 
   set ::removals {}
+  set ::added_loads [dict create]
   pull_in_branches $root [expr {$latest_allowed - $window}] $latest_allowed
   # A removed cell's loads move to its input net, whose wire is routed again.
   foreach inst $::removals {
@@ -174,7 +186,8 @@ dict for {clock root} $roots {
 
   set ::spans [dict create]
   set ::additions {}
-  push_out_branches $root [expr {$latest_allowed - $window}]
+  lassign [branch_span $root] low high
+  push_out_branches $root [expr {$high - $window}]
   foreach item $::additions {
     lassign $item iterm needed
     lassign [[$iterm getInst] getLocation] x y
@@ -182,7 +195,7 @@ dict for {clock root} $roots {
     set start [get_property $pin arrival_max_rise]
     set added 0.0
     while {$needed - $added > 0.08} {
-      set cell sg13g2_buf_2
+      set cell [expr {[[$iterm getInst] isBlock] ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
       foreach {candidate nominal} {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd1_1 0.3} {
         if {![[$iterm getInst] isBlock] && $needed - $added >= $nominal} {
           set cell $candidate

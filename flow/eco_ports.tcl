@@ -1,5 +1,5 @@
 # Last ECO round, one corner a session: slews and hold at the slow corner, then
-# clock-net fanout and the hold of the SDRAM and video outputs at the fast one
+# the hold of the SDRAM and video outputs at the fast one
 
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/kerala_tnr"}]
 read_db $::env(ECO_INPUT)
@@ -85,83 +85,22 @@ set_dont_touch $clock_nets
 # The earlier rounds judged the slow corner together with the fast one and with
 # nominal parasitics, which left SRAM input pins and a few long nets over
 # their slew limits, a few core paths up to 0.6 ns short of setup and one SRAM
-# BIST input short of its 0.9 ns hold time. The
-# balance buffers that drive SRAM clock pins are too weak for their pins' slew
-# limit and step up one size.
+# BIST input short of its 0.9 ns hold time. The clock nets stay as the clock
+# round left them.
 if {$corners eq "slow"} {
-  set resized 0
-  foreach inst [$block getInsts] {
-    if {![$inst isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-      foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_2"} {
-          set buffer [$driver getInst]
-          $buffer setDoNotTouch 0
-          $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
-          $buffer setDoNotTouch 1
-          incr resized
-        }
-      }
-    }
-  }
-  puts "ECO ports: $resized SRAM clock drivers resized"
   exclude_forwarded_ports
   repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup -setup_margin 0.15
   repair_timing -hold -hold_margin 0.1
 }
 # The clock nets and the tree's buffers, held by the earlier rounds too, are
-# released again for the split below and for the antenna diodes that rerouted
-# nets may need.
+# released again for the antenna diodes that rerouted nets may need.
 unset_dont_touch $clock_nets
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
   }
 }
-
-# Clock-net fanout
-# The tree builder leaves up to 32 sinks on the root buffer of a small gated
-# tree, against the kit's fanout limit of 8. Such sinks are cut into groups of
-# at most 8, nearest first along the rows, each behind a buffer at its middle.
-set split 0
-foreach net [expr {$corners eq "fast" ? [$block getNets] : {}}] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength $loads] <= 8 || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-  set keyed {}
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend keyed [list [expr {$y / (20 * $dbu)}] $x $iterm]
-  }
-  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
-  set groups [expr {int(ceil([llength $ordered] / 8.0))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $ordered [expr {$group * [llength $ordered] / $groups}] [expr {($group + 1) * [llength $ordered] / $groups - 1}]]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $members {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set buffer [insert_buffer -load_pins [pin_list $members] -buffer_cell sg13g2_buf_8 \
-      -location [list [microns [expr {$sum_x / [llength $members]}]] [microns [expr {$sum_y / [llength $members]}]]] \
-      -buffer_name clk_split -net_name clk_split_net]
-    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
-  }
-  incr split
-}
-puts "ECO ports: $split clock nets split"
 
 # Output hold against the forwarded clocks
 # The SDRAM chains of the placed layout fall short on a few pads once routed,
