@@ -43,9 +43,11 @@ test:
 	  flow       "$(MAKE) flow-ci"
 
 # The command and the project's own checks both run, and either failing fails the target.
+# A release run that moves the figures records them: SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
 signoff: flow-ci gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
