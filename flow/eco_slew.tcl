@@ -28,21 +28,24 @@ set_dont_touch $clock_nets
 # afterwards. In R7 one of them, A_DIN[20] of lane 0's reference buffer, came
 # out at 1.03 ns against 0.595 ns behind a buf_1 whose wire runs around strip
 # S2. Here the routed nets are measured, and an SRAM input is held to 85% of
-# its limit, because the next extraction reads them again.
-set sram_inputs {}
+# its 0.595 ns, because the next extraction reads them again.
+set sram_pins {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    lappend sram_inputs [get_pins "[string map {\\/ /} [$inst getName]]/[[$iterm getMTerm] getName]"]
+    set pin [get_pins "[string map {\\/ /} [$inst getName]]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > 0.85 * 0.595} {
+      lappend sram_pins $iterm
+    }
   }
 }
-set_max_transition 0.505 $sram_inputs
 
+# Other pins over their limit
 set report $build/reports/6_eco_slew.rpt
 report_check_types -max_slew -violators -digits 3 > $report
-set sram_pins {}
 set weak_nets {}
 set stream [open $report]
 foreach line [split [read $stream] \n] {
@@ -52,10 +55,8 @@ foreach line [split [read $stream] \n] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
-  if {[$inst isBlock]} {
-    lappend sram_pins $iterm
-  } elseif {[lsearch -exact $weak_nets $net] < 0} {
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$inst isBlock] || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+  if {[lsearch -exact $weak_nets $net] < 0} {
     lappend weak_nets $net
   }
 }
