@@ -3,8 +3,9 @@ Design review
 
 The specification was reviewed against the requirements alone before design
 work began, and again later for the cases from S1 on. The clock distribution
-of the closure work (rows C1 to C8) was reviewed against the requirements and
-its clock plan alone. Each row gives the failing case, its severity, what
+of the closure work (rows C1 to C8), and its rebuilt tree stage of release 1.1
+(rows C9 to C16), were each reviewed against the requirements and the clock
+plan alone. Each row gives the failing case, its severity, what
 changed in the specification, and the test or run that covers it. Testbench
 runs are named by their plusargs (``test=still`` and so on).
 
@@ -210,3 +211,69 @@ runs are named by their plusargs (``test=still`` and so on).
        (``RM_IHPSG13_1P_512x32_c2_bm_bist``, ``RM_IHPSG13_1P_512x16_c2_bm_bist``),
        whose outlines the specification gives.
      - Floorplan check script and the sign-off macros check
+   * - C9
+     - The budget ends at 3.63 ns at the tree stage, over the 3.5 ns limit and
+       the 3.35 ns aim. The rebalance can only take out balance cells, and the
+       latest branch (the 555-register gate ``_233423_``) has none, so the plan
+       counts on routing to read at least 0.33 ns earlier.
+     - serious
+     - No change to the structure. The placement estimate reads later than the
+       routed layout (R5: 3.825 ns at the tree stage, 3.529 ns routed before the
+       fast round's splits). The budget table gives the routed figure of each
+       segment beside the tree stage's, and a miss stays open with its figure.
+     - Clock report script on R7 with F7's parasitics, every mode and corner
+   * - C10
+     - A driver, roots and leaves of fanout 8 hold at most 512 registers, and
+       ``_233423_`` has 555, so its driver would carry 9 roots.
+     - moderate
+     - The tree stage copies any buffer whose net is over the fanout limit, the
+       copy beside the original with part of its loads, so this gate gets two
+       drivers on its output and no third level.
+     - Sign-off electrical check (fanout on every clock net) on R7
+   * - C11
+     - A band driver drives two repeaters and a register tap for each column,
+       plus up to four gate taps, which can reach 12 loads.
+     - moderate
+     - The same copies: a band driver over the limit gets a copy beside it
+       with part of its ribs, which adds no stage.
+     - Sign-off electrical check on R7
+   * - C12
+     - The routed rebalance compares branch ends, so a branch that ends in the
+       window can still hold a sink 0.65 ns ahead of the latest.
+     - moderate
+     - No change. The rebalance descends into any branch whose earliest sink
+       is before the window and delays early sub-branches and single sinks,
+       and takes out a balance cell only where the branch's earliest sink
+       stays inside the window. The specification now says so.
+     - Clock report script on R7
+   * - C13
+     - Skew is taken late against late, so the 5% derate on the part of the
+       tree after the spine's end is left out, which could add about 0.07 ns.
+     - moderate
+     - No change. The shared trunk's derate must count once, so the
+       specification keeps late against late and the report prints the spread
+       from the earliest early arrival to the latest late one beside it.
+       Timing checks keep the derate on every path.
+     - Clock report script (skew and spread), sign-off slack check
+   * - C14
+     - Balance cells taken out by the routed rebalance make their registers
+       launch earlier, which can break hold on paths into unchanged branches.
+     - moderate
+     - No change. The timing rounds after the rebalance repair hold in
+       ``func`` and ``shift`` at both corners and route their edits, and they
+       hold every clock net as it is.
+     - Sign-off slack check, hold in every mode at both corners, on R7
+   * - C15
+     - The test clock counter's flip-flops sit at the spine's end, 2.2 ns
+       ahead of the latest register.
+     - minor
+     - No change. The counter is a branch of its own, delayed at the tree
+       stage to 0.1 ns before the latest ``clk_core`` register.
+     - Tree-stage log line of the counter and the clock report in ``shift``
+   * - C16
+     - The AFE offset at the mux inputs (0.47 ns) and the example's shift
+       figure differ by 0.033 ns, the difference between the mux's two arcs.
+     - minor
+     - No change. The offset is taken at the mux inputs, and the clock report
+       in ``shift`` judges the result. It is a margin of the AFE balancing.
+     - Clock report script in ``shift`` on R7

@@ -747,88 +747,130 @@ itself. ``scripts/clock_report.tcl`` gives insertion and skew per domain, mode
 and corner by this definition, and prints the spread from the earliest early
 arrival to the latest late one beside it.
 
-``clk_core`` is built in four parts and rebalanced once routed:
+``clk_core`` is built in five parts and rebalanced once routed. Every clock
+net leaves the tree stage within the PDK's fanout limit of 8, which holds on
+clock nets too, and the routed rebalance is the last edit of any clock net.
 
 Spine
   The pad's output runs east along the south band, then north through the
-  strip gaps to the center band, about 2.0 mm. A buf_16 stands at each corner
+  strip gaps to the center band, about 2.2 mm. A buf_16 stands at each corner
   and at most 500 um apart, and none is placed in a strip. The spine ends at
   the four group gates, the divider and the test clock counter.
 
 Distribution
   Each group gate drives a buf_16 root beside it. The root drives one band
-  driver on the spine's line for each band that holds the group's registers.
-  Each band driver drives one tap for each column of the core (a quarter of
-  its width) in which the group has clock pins, placed at the middle of those
-  pins. Segments longer than 450 um get repeaters, on the spine's line through
+  driver on the spine's line for each band that holds the group's registers,
+  and each band driver drives the taps of its band. In each column of the
+  band (a quarter of the core's width) one register tap sits at the middle of
+  the group's ungated register and SRAM clock pins there. The clock gates of
+  the column hang on gate taps directly, up to 8 to a tap, in strips 150 um
+  wide. Segments longer than 600 um get repeaters, on the spine's line through
   the strip gaps and along the middle of the band. All of these cells are
-  buf_16.
+  buf_16, except the register taps (buf_8).
 
-Local trees
-  The tree builder grows a tree below each tap and below each clock gate, with
-  clusters of at most 8 sinks within 60 um, because the PDK fanout limit of
-  8 holds on clock nets too. A clock gate's output is weak, so where the
-  builder gives it a single root buffer, the gate moves next to that buffer.
+Gate trees
+  Nine in ten registers are gated (10,119 of 11,091), so the gated branch sets
+  the insertion delay. Each clock gate stands at the middle of its registers
+  and drives a tree of two levels: leaf buffers (buf_8) at the middle of
+  clusters of at most 8 registers within 150 um, and buf_16 roots beside the
+  gate that drive at most 8 leaves each. A gate that needs more than two roots
+  drives one buf_16 that drives them, because the gate's output is weak. The
+  largest gate (555 registers, 70 leaves, 9 roots) gets two such buffers. The
+  builder's own trees had up to six levels below a gate, with nodes of 16 to
+  32 loads.
+
+Register trees
+  The tree builder grows a tree below each register tap, with clusters of at
+  most 8 sinks within 60 um. A register more than 250 um from its leaf gets a
+  buffer of its own. A net that is still over the fanout limit gets copies of
+  its driving buffer beside it, each with at most 8 of its loads, so that the
+  branch keeps its depth.
 
 Balancing
-  The builder balances each tree separately, and a register behind a clock
-  gate therefore comes later than its ungated neighbours by the gate and its
-  tree. Each branch whose latest sink is more than 0.2 ns ahead of the
-  domain's latest gets delay cells at its input. An early tap is delayed as a whole, so the
-  distribution's taps match in arrival.
+  Each branch whose latest sink is more than 0.2 ns ahead of the domain's
+  latest gets delay cells at its input, so that it moves as a whole.
 
 Routed rebalance
   Routing moves whole branches by up to 0.4 ns from the placement estimate
   (R3). After detailed routing, ``flow/eco_clock.tcl`` times each branch with
-  the routed parasitics scaled to the slow corner and brings ``clk_core`` and
-  ``clk_afe`` into a window that ends at 3.40 ns and is 0.5 ns wide, which
-  leaves 0.1 ns for the other corners. It removes balance cells from branches
-  that end late, where the branch still ends inside the window without them,
-  and puts delay cells ahead of branches and single sinks that end early.
-  The fast ECO round then splits the clock nets that the builder left over
-  the fanout limit of 8, which adds a stage to about 50 branches after they
-  were measured here (R5).
+  the routed parasitics scaled to the slow corner. It removes balance cells
+  from branches that end after 3.30 ns, where the branch still ends inside the
+  window without them and their loads fit on the net above within the fanout
+  limit. It then puts delay cells ahead of branches that end more than
+  0.45 ns before the latest register left, and descends into any branch whose
+  earliest sink is before that, down to single registers and SRAMs. That leaves 0.2 ns of insertion and
+  0.15 ns of skew for the step to sign-off's extraction and for the other
+  corners. No later stage edits a clock net.
 
 The other clocks follow from the same structure:
 
-* ``clk_afe`` enters at the west edge and runs to the spine's end, where both
-  AFE clock muxes sit beside the group gates. Each mux drives a buf_8 root,
-  and the builder grows one tree below it, which serves the lane's capture at
-  the west edge and its formatter in the south band. The forwarded
-  ``vout0_clk`` and ``vout1_clk`` are leaves of the same trees.
+* ``clk_afe`` enters at the west edge and runs through one builder tree to the
+  spine's end, where both AFE clock muxes sit beside the group gates. Each mux
+  drives root buffers beside it and a distribution of its own, built like a
+  group's but without band drivers. It serves the lane's capture at the west
+  edge and its formatter and output FIFO. The forwarded ``vout0_clk`` and
+  ``vout1_clk`` are leaves of the same trees.
 * ``clk_sdram`` comes from the divider at the spine's end through the SDRAM
-  clock mux and one builder tree to the north band. Because every path
-  between ``clk_core`` and ``clk_sdram`` is synchronous, the divider's clock pin
-  is delayed until the latest ``clk_sdram`` register lands with the latest
+  clock mux and a distribution of the same kind. Because every path between
+  ``clk_core`` and ``clk_sdram`` is synchronous, the divider's clock pin is
+  delayed until the latest ``clk_sdram`` register lands with the latest
   ``clk_core`` register. The forwarded ``sdram_clk`` is a leaf of that tree.
-* In test mode each clock mux takes its group clock from the group's root,
-  and each ``clk_shiftN`` domain is one group tree with the budget of
-  ``clk_core``. The group root is later than the ``afe_clk`` path, though. At
-  the slow corner the test input of an AFE mux sees its clock at 1.62 ns and
-  the functional input at 1.09 ns (R5), so the AFE registers end 0.53 ns
-  later in ``shift`` than in ``func`` and break the budget of groups 1 and 2.
-  This is an open item (``runs/clock-eco-6.rst``).
 
-The insertion budget at the slow corner, from the stage delays of R2 (run
-record ``route-2.rst``):
+Test mode
+^^^^^^^^^
 
-==========================================  ========  ==========
-Segment                                     Budget    Cumulative
-==========================================  ========  ==========
-board driver into the pad, and the pad      0.45 ns   0.45 ns
-spine, five buf_16 over 2.0 mm              0.75      1.20
-group gate                                  0.20      1.40
-root buffer                                 0.15      1.55
-distribution, band driver to tap            0.60      2.15
-local tree, three levels                    0.45      2.60
-clock gate and its tree                     0.50      3.10
-margin for routing                          0.40      3.50
-==========================================  ========  ==========
+In ``shift`` each ``clk_shiftN`` domain is one group tree with the budget of
+``clk_core``, and the clock muxes bring the AFE and SDRAM registers into
+groups 1 and 2. A mux therefore has to deliver its test clock to its
+registers as late as the group's own registers get theirs, while its
+functional clock meets the limits of its own domain.
 
-Ungated registers are delayed to the arrival of the gated ones, and every sink
-is planned between 2.6 and 3.1 ns at placement. In R2 the routed tree came
-0.3 to 0.9 ns later than its placement estimate, the most where a clock gate
-drove a long wire, which is why the gates move to their tree roots.
+Each mux takes its test clock straight from the group gate's output, ahead of
+the group's root. From there the group's registers pass the root, a band
+driver, repeaters, a tap and their local tree, and the mux's registers pass
+the mux, its roots, repeaters, a tap and their local tree. The mux stands in
+for the band driver, and the two paths have the same number of stages.
+
+The test clock still reaches an AFE mux later than the AFE clock does, by
+0.47 ns for lane 0 and 0.50 ns for lane 1 at the slow corner (R7, tree
+stage). A register below the mux ends that much later in ``shift`` than in
+``func``. The tree stage therefore balances each AFE tree up to the latest
+``clk_core`` register less that offset, so that in ``shift`` the AFE registers
+end with their group and in ``func`` they end about 0.5 ns before the latest
+core register. Take lane 0's input FIFO (``u_input_fifo/storage[112]``): its
+clock pin is the latest of ``clk_afe`` at 3.116 ns in ``func`` at the tree
+stage, and in ``shift`` it ends at 3.619 ns against 3.628 ns for the latest
+``clk_core`` register.
+
+The SDRAM mux is the other way round. The divided clock, which passes the
+divider and its delay cells, reaches the mux 0.14 ns after group 2's clock,
+so the mux's test input gets that delay and the SDRAM registers end with
+their group in ``shift`` as they end with ``clk_core`` in ``func``.
+
+Budget
+^^^^^^
+
+The insertion budget at the slow corner follows the latest register of the
+tree stage of R7, a gated register of ``u_lane1.u_output_fifo`` behind the
+largest clock gate (555 registers, ``_233423_``). The tree stage figures come
+from the placement estimate, which reads later than the routed layout, and
+the routed ones from R8, the release layout, with F8's parasitics.
+
+==========================================  ==========  ==========  ==========  ==========
+Segment                                     Tree stage  Cumulative  Routed      Cumulative
+==========================================  ==========  ==========  ==========  ==========
+board driver into the pad, and the pad      0.46 ns     0.46 ns     0.45 ns     0.45 ns
+spine, four buf_16 and the gates' buffer    0.99        1.45        0.75        1.20
+group gate                                  0.21        1.66        0.21        1.41
+root, band driver, rib repeater             0.76        2.42        0.57        1.99
+gate tap                                    0.18        2.61        0.16        2.15
+clock gate and its driver buffer            0.58        3.19        0.62        2.77
+gate tree, root and leaf                    0.44        3.63        0.36        3.12
+==========================================  ==========  ==========  ==========  ==========
+
+Ungated registers are delayed to the arrival of the gated ones. At the tree
+stage the ``clk_core`` registers end between 3.22 and 3.63 ns, 95 in 100 of
+them after 3.36 ns.
 
 Power
 -----
@@ -872,4 +914,10 @@ ea36c2f     The fast ECO round gives the video outputs delay cells for hold
 b68f02f     This specification states the late test input of the sample-clock
             muxes and corrects the 720p30 bounds, the burst run's line, the
             scan groups and the BIST duration.
+e450b55     ``sdram_dq`` carries 9.5 pF of board load in every mode.
+3125d98     Gate trees of two levels, gate taps without builder levels, a
+            distribution below each clock mux fed from the group gate's
+            output, AFE trees balanced for ``shift`` and the SDRAM mux's test
+            input delayed, every clock net within the fanout limit at the
+            tree stage, and a routed rebalance that is the last clock edit.
 ==========  ===================================================================

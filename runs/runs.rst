@@ -241,3 +241,63 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      -
      -
      - ``route-6.rst``
+   * - T8
+     - e450b55, trial edits
+     - tree stage on R6's placement, six trials (a to f), f committed as 3125d98
+     - latest clk_core 3.628, latest shift register 3.671 (placement estimate)
+     -
+     -
+     -
+     -
+     -
+     - ``cts-8.rst``
+   * - R7
+     - 6b7f9d8
+     - ``make signoff`` from a clean checkout, GDS
+     - +0.021 at global route; clk_core 2.878 to 3.285 after the clock round
+     - 0
+     - +0.031 at global route
+     - 0
+     - 0 (router)
+     -
+     - ``route-7.rst``
+   * - F7
+     - 6b7f9d8
+     - sign-off of R7 in ``make signoff``, stopped after its first checks
+     - slack 60 of 60 items
+     -
+     -
+     -
+     -
+     -
+     - ``route-7.rst``
+   * - R8
+     - 6c5f591
+     - slew round, finishing and GDS in R7's checkout
+     - see F8
+     -
+     -
+     - 0
+     - 0 (router)
+     - 1.51
+     - ``route-7.rst``
+   * - F8
+     - 6c5f591
+     - full sign-off of R8 in ``make signoff``, alone
+     - +0.358 (func); shift +0.750
+     -
+     - +0.032 (fast)
+     -
+     - 0 (PDK deck, density)
+     -
+     - ``route-7.rst``
+   * - F8r
+     - f25b9f1
+     - ``signoff run --release`` on R8, after F8, alone
+     - not finished when this row was written
+     -
+     -
+     -
+     -
+     -
+     - ``route-7.rst``

@@ -9,77 +9,84 @@ sends 8-bit BT.656-style 4:2:2 to the recorder. The previous frame of both
 channels sits in an external 16-bit SDR SDRAM at 4 bits per pixel. The core runs
 at 120 MHz with ten single-port SRAMs inside a 100-pad ring.
 
-![Routed chip, run R6: standard cells in green, the four SRAM strips, the supply grid and the clock spine and distribution in red inside the 100-pad ring](doc/images/kerala_tnr_routed.png)
+![Routed chip, run R8: standard cells in green, the four SRAM strips, the supply grid and the clock spine and distribution in red inside the 100-pad ring](doc/images/kerala_tnr_routed.png)
 
 The picture is written by `scripts/layout_picture.py` (`make picture-final`)
-from the final database of R5, which R6 rebuilt byte for byte. The clock trees
-and the placement density of the same layout are in `runs/r5_clock.png` and
-`runs/r5_density.png`.
+from the final database of R8. The clock trees and the placement density of
+the same layout are in `runs/r8_clock.png` and `runs/r8_density.png`.
 
-The RTL is frozen (specification, section RTL freeze). Release 1.0 is the
-commit that carries this README (tag `v1.0`). Its layout, R6, was built by
-`make signoff` from a clean checkout of commit 7180c8c. The commits after it
-change documents, run records, the wording of `signoff/pending`, script
-comments, the default run names of the own checks and the rule by which `make`
-decides to redo a stage. They also drop an own clock-slew script that measured
-nothing and stood beside the signoff command's clock slew item. None of them
-changes the design, constraints, flow scripts or sign-off configuration.
+The RTL is frozen (specification, section RTL freeze).
 
-**The design is not signed off.** The release run F6 (`make signoff` on R6)
-gave SIGNOFF FAIL. Its `rtl` check failed while the release-bar run F6r ran
-beside it, and passed when run alone (F6b, run record `runs/route-6.rst`). The
-electrical check is open on a listed 'tool:' row, and every other check passed.
-`signoff run --release` (F6r) failed on the same two checks. Two rows stay in
-`signoff/pending`:
+## Releases
 
-- The clock trees miss the specification's insertion delay of 3.5 ns and skew
-  of 0.6 ns at the slow corner, with 3.659 ns and 0.697 ns in `clk_core` and
-  up to 3.837 ns and 0.875 ns in the shift group clocks. Every domain meets
-  both limits at the typical and fast corners. In `func` the latest sinks sit
-  below the clock-net splits of the fast ECO round, which come after the
-  routed rebalance. In `shift` the sample-clock registers end 0.53 ns later
-  than in `func`, because their clock muxes take the test clock at the group
-  root. Three attempts (R2 to R5) and two trials (T6, T7 in
-  `runs/clock-eco-6.rst`) did not close it, and the fix needs the tree stage.
-- The electrical check reads 10.29 pF on the 16 `sdram_dq` pads against the
-  10 pF range of their delay tables, because it adds the pad's own input
-  capacitance to the 10 pF board load. This row starts with 'tool:', was
-  tried again with signoff 1.6d without change, and `make pad-load` stands in
-  for it.
+Each release is named by the commit whose `make signoff` built its layout.
+Tags do not land here, so the commit is the only name. A release's design is
+rebuilt by checking out its commit and running `make signoff`.
+
+| Release | Commit | Layout and sign-off | Verdict | Changes |
+|---|---|---|---|---|
+| 1.0 | 306ae6d | R6, F6, F6r (`runs/route-6.rst`) | not signed off: SIGNOFF FAIL, and the own clock report failed (3.659 ns insertion, 0.697 ns skew at the slow corner) | first release |
+| 1.1 | 6c5f591 | R8, F8 (`runs/route-7.rst`) | signed off: SIGNOFF PASS (F8), own checks 10 of 10 passed; release bars (F8r) not finished at this commit | clock trees rebuilt at the tree stage, 9.5 pF on `sdram_dq`, a slew round after the last ECO round |
+
+Release 1.1 changes these against 1.0:
+
+- The tree stage builds every clock net within the fanout limit of 8, gives
+  each clock gate a two-level tree of its own beside it, drives the gates from
+  their taps directly, and gives each clock mux a distribution fed from the
+  group gate's output. The routed rebalance is the last edit of any clock net
+  (specification, section Clock distribution).
+- `sdram_dq` carries 9.5 pF of board load in every mode, as the locked limits
+  now give it, and the pad-capacitance row is gone from `signoff/pending`.
+- A slew round on the routed database after the last ECO round
+  (`flow/eco_slew.tcl`), because F7 found one SRAM input at 1.03 ns.
+- `make signoff SIGNOFF_FLAGS=--record` records the figures in
+  `runs/signoff.csv`.
+
+**Release 1.1 is signed off.** `make signoff SIGNOFF_FLAGS=--record` in a
+checkout of 6c5f591 gave SIGNOFF PASS (F8, 28 checks passed) and passed all
+ten own checks, and `signoff/pending` is empty. Its layout R8 is R7, built by
+`make signoff` from a clean checkout of 6b7f9d8 at 8 threads with nothing
+else on the machine, with the slew round of 6c5f591 added in the same
+checkout: that commit changed no earlier stage's inputs, so `make` redid only
+the slew round, finishing and the stream. F7, the sign-off run of R7, found
+one SRAM input over its slew limit and was stopped (`runs/route-7.rst`).
+`signoff run --release` (F8r) was started on R8 after F8 ended and had not finished when this commit was made.
+The commits after 6c5f591 change documents, run records,
+`runs/signoff.csv` (recorded by F8) and `signoff/pending`.
 
 ## Targets and results
 
-Every figure comes from the run named beside it (`runs/runs.rst`). R6 is the
-release layout and F6 the signoff command's run on it, both made by
-`make signoff` from a clean checkout of commit 7180c8c. F6r is the same
-command with the release bars on R6. "own" marks the project's scripts
-(`make own-checks`, also part of `make signoff`) on R6 with F6's parasitics.
+Every figure comes from the run named beside it (`runs/runs.rst`). R8 is the
+release layout and F8 the signoff command's run on it, inside `make signoff`.
+"own" marks the project's scripts (`make own-checks`, also part of `make
+signoff`) on R8 with F8's parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist`, slow corner | 8.333 ns, 0.25 ns uncertainty | +0.250 ns, TNS 0 | F6 |
-| Setup, `shift`, slow corner | 10 ns test clock, 40 ns groups | +0.903 ns, TNS 0 | F6 |
-| Hold, every mode, slow and fast corners | 50 ps uncertainty | +0.003 ns (fast), +0.047 ns (`shift`, slow) | F6 |
-| SDRAM read capture, slow corner | 8.3 ns input delay | met; the layout needs the data 9.02 ns after `sdram_clk` | F6, own |
-| Insertion delay from the pad | 3.5 ns, every mode | 3.659 ns (`clk_core`), 3.837 ns (`clk_shift2`), slow; 2.360 ns typical | own (open) |
-| Skew per domain | 0.6 ns, every mode | 0.697 ns (`clk_core`), 0.875 ns (`clk_shift2`), slow; 0.547 ns typical | own (open) |
-| Port-register skew, clock-pin slew | sign-off's limits | every item passes | F6 |
-| Hold buffers | 8% of cell area | 1.50% | own |
-| Static IR, workload x1.25 | 24 mV per rail (2%) | 6.50 mV VDD, 5.48 mV VSS | F6 |
-| Static IR, shift power x1.25 | 24 mV per rail | 7.04 mV VDD, 5.44 mV VSS | own |
-| Workload power | no limit; drives the IR check | 123.7 mW, of which 66.8 mW in the pads and 33.5 mW in the clock network (estimate) | F6 |
+| Setup, `func` and `bist`, slow corner | 8.333 ns, 0.25 ns uncertainty | +0.358 ns, TNS 0 | F8 |
+| Setup, `shift`, slow corner | 10 ns test clock, 40 ns groups | +0.750 ns, TNS 0 | F8 |
+| Hold, every mode, slow and fast corners | 50 ps uncertainty | +0.032 ns (fast), +0.110 ns (slow) | F8 |
+| SDRAM read capture, slow corner | 8.3 ns input delay | met; the layout needs the data 8.66 ns after `sdram_clk` | F8, own |
+| Insertion delay from the pad, slow corner | 3.5 ns in every mode (aim 3.35 ns) | 3.291 ns (`clk_core`, `clk_shift1`), 2.832 ns (`clk_afe`), 3.049 ns (`clk_sdram`); 2.117 ns typical | own |
+| Skew per domain, slow corner | 0.6 ns in every mode (aim 0.50 ns) | 0.416 ns (`clk_core`), 0.485 ns (`clk_shift2`), 0.338 ns (`clk_afe`), 0.206 ns (`clk_sdram`); 0.299 ns typical | own |
+| Port-register skew, clock-pin slew | sign-off's limits | every item passes, port skew 0.314 ns, clock-pin slew 53 ps | F8 |
+| Slew, capacitance, fanout, board loads | Liberty, SDC, fanout 8 | every item passes, 9.5 pF on `sdram_dq` | F8 |
+| Hold buffers | 8% of cell area | 1.22% (1127 cells) | own |
+| Static IR, workload x1.25 | 24 mV per rail (2%) | 6.48 mV VDD, 5.24 mV VSS | F8 |
+| Static IR, shift power x1.25 | 24 mV per rail | 6.03 mV VDD, 4.55 mV VSS | own |
+| Workload power | no limit; drives the IR check | 119.3 mW, of which 66.5 mW in the pads and 29.5 mW in the clock network (estimate) | F8 |
 | TM2.bR spacing | 5 um over 50 um | no violation | own |
-| Lane throughput | one sample per core cycle | 1.000 samples per cycle | F6 (bench) |
-| Latency over one line | 96 sample clocks | 80 sample clocks over one line | F6 (bench) |
-| Gate simulation, final netlist | every run from random starts | 24 of 24 | F6 |
+| Lane throughput | one sample per core cycle | 1.000 samples per cycle | F8 (bench) |
+| Latency over one line | 96 sample clocks | 80 sample clocks over one line | F8 (bench) |
+| Gate simulation, final netlist | every run from random starts | 24 of 24 | F8 |
 | Scan chains | 16, four per group, within 5% | 773 to 796 flops (3.0%) | own |
 | Shift and BIST on the final netlist | pass | pass, all 16 chains and all ten memories, each memory's injected fault reported | own |
-| Utilization after SRAM halos | 52% at placement | 52.2% routed | own |
+| Utilization after SRAM halos | 52% at placement | 52.3% routed | own |
 | Die | 2772 um square, as frozen | 2772 um square, core 2030 um | own |
 | Signal layers | Metal1 to Metal5 | every signal and clock wire | own (floorplan check) |
-| Router violations, antennas | 0 | 0, 0 | R6, F6 |
-| LVS | clean | clean | F6 |
-| DRC and density | clean | clean | F6 |
+| Router violations, antennas | 0 | 0, 0 | R8, F8 |
+| LVS | clean | clean | F8 |
+| DRC and density | clean | clean | F8 |
 
 The DRC line is the kit's deck with its density rules, run by the signoff
 command. The sign-off does not count the kit's own bond pad against I/O cell
@@ -123,10 +130,10 @@ early sign-off run.
 
 Other targets: `make place` (synthesis to placement), `make gds` (through the
 clock tree, the SDRAM output chains, routing, the clock rebalance, the ECO
-rounds, finishing and fill, about two and a half hours at 8 threads), `make handoff`
+rounds, the slew round, finishing and fill, about three hours at 8 threads), `make handoff`
 (`doc/integration.rst`), `make model-check`, `make bench`, `make mutants`,
 `make own-checks` (the project's own sign-off scripts), `make results-tables`
 and `make signoff` (everything, then the full `signoff run` and the own
-checks). `build/` holds every result and may be a link to a cache folder. A
+checks; a release adds `SIGNOFF_FLAGS=--record`). `build/` holds every result and may be a link to a cache folder. A
 stage is redone when the content of its scripts or constraints changes, not
 their dates (digests in `build/kerala_tnr/digests`).
