@@ -19,9 +19,11 @@ The RTL is frozen (specification, section RTL freeze).
 
 ## Releases
 
-Each release is named by the commit whose `make signoff` built its layout.
-Tags do not land here, so the commit is the only name. A release's design is
-rebuilt by checking out its commit and running `make signoff`.
+Each release is named by a commit, since tags do not land here. Release 1.0
+is 306ae6d, which carries its records; its layout was built from 7180c8c, and
+the commits between change no design input. Release 1.1 is 6c5f591, whose
+`make signoff` built R8. A release's design is rebuilt by checking out its
+commit and running `make signoff`.
 
 | Release | Commit | Layout and sign-off | Verdict | Changes |
 |---|---|---|---|---|
@@ -50,9 +52,10 @@ else on the machine, with the slew round of 6c5f591 added in the same
 checkout: that commit changed no earlier stage's inputs, so `make` redid only
 the slew round, finishing and the stream. F7, the sign-off run of R7, found
 one SRAM input over its slew limit and was stopped (`runs/route-7.rst`).
-`signoff run --release` (F8r) was started on R8 after F8 ended and had not finished when this commit was made.
-The commits after 6c5f591 change documents, run records,
-`runs/signoff.csv` (recorded by F8) and `signoff/pending`.
+`signoff run --release` (F8r) was started on R8 after F8 ended and had not
+finished when this commit was made. The commits after 6c5f591 change
+documents, run records, `runs/signoff.csv` (recorded by F8) and
+`signoff/pending`.
 
 ## Targets and results
 
