@@ -153,5 +153,16 @@ violation, the floorplan check, board timing and pad load.
 Release bars, F8r
 -----------------
 
-``signoff run --release`` on R8 (F8r) was started after F8 ended, alone on
-the machine. It had not finished when this record was written.
+``signoff run --release`` on R8 (F8r) ran after F8 ended, alone on the
+machine, at f25b9f1 with ``signoff/pending`` empty, and took 61 minutes:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 1408 s
+   PASS  drc          3 of 3 items passed, 2351 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS kerala_tnr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release leaves out the PDK's extra DRC rules at this size, which F8 ran
+and passed. Its record check compared F8's figures in ``runs/signoff.csv``
+and passed.

@@ -294,7 +294,7 @@ tree; F1 is the signoff command's own run with extracted parasitics.
    * - F8r
      - f25b9f1
      - ``signoff run --release`` on R8, after F8, alone
-     - not finished when this row was written
+     - SIGNOFF PASS, 29 checks
      -
      -
      -

@@ -28,7 +28,7 @@ commit and running `make signoff`.
 | Release | Commit | Layout and sign-off | Verdict | Changes |
 |---|---|---|---|---|
 | 1.0 | 306ae6d | R6, F6, F6r (`runs/route-6.rst`) | not signed off: SIGNOFF FAIL, and the own clock report failed (3.659 ns insertion, 0.697 ns skew at the slow corner) | first release |
-| 1.1 | 6c5f591 | R8, F8 (`runs/route-7.rst`) | signed off: SIGNOFF PASS (F8), own checks 10 of 10 passed; release bars (F8r) not finished at this commit | clock trees rebuilt at the tree stage, 9.5 pF on `sdram_dq`, a slew round after the last ECO round |
+| 1.1 | 6c5f591 | R8, F8, F8r (`runs/route-7.rst`) | signed off: SIGNOFF PASS (F8), own checks 10 of 10 passed; release bars SIGNOFF PASS (F8r) | clock trees rebuilt at the tree stage, 9.5 pF on `sdram_dq`, a slew round after the last ECO round |
 
 Release 1.1 changes these against 1.0:
 
@@ -52,8 +52,8 @@ else on the machine, with the slew round of 6c5f591 added in the same
 checkout: that commit changed no earlier stage's inputs, so `make` redid only
 the slew round, finishing and the stream. F7, the sign-off run of R7, found
 one SRAM input over its slew limit and was stopped (`runs/route-7.rst`).
-`signoff run --release` (F8r) was started on R8 after F8 ended and had not
-finished when this commit was made. The commits after 6c5f591 change
+`signoff run --release` on R8 after F8 ended, alone (F8r), gave SIGNOFF PASS
+with 29 checks passed, the record check among them. The commits after 6c5f591 change
 documents, run records, `runs/signoff.csv` (recorded by F8) and
 `signoff/pending`.
 
