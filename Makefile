@@ -1,6 +1,8 @@
 # Kerala-TNR: RTL to placed chip, checks and sign-off
 
-SIGNOFF_CONFIG := signoff/kerala_tnr.toml
+# The shipped design is release 1.2, the ECO on the release 1.1 layout
+SIGNOFF_CONFIG := signoff/kerala_tnr_eco.toml
+HANDOFF_BUILD  := build/eco
 PYTHON         ?= python3
 export TMPDIR  ?= /tmp
 
@@ -10,6 +12,7 @@ all: gds
 
 include flow/Makefile.inc
 include scripts/checks.mk
+include eco/eco.mk
 
 # Reference model
 model-check:
@@ -23,14 +26,14 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # Function checks of the signoff command
-bench:
+bench: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/bench
 
-mutants:
+mutants: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
-fourstate:
-	scripts/fourstate.sh
+fourstate: eco-sources
+	scripts/fourstate.sh $(ECO_SOURCES)/rtl
 
 # Continuous integration
 test:
@@ -42,13 +45,15 @@ test:
 	  fourstate  "$(MAKE) fourstate" \
 	  flow       "$(MAKE) flow-ci"
 
-# The command and the project's own checks both run, and either failing fails the target.
-# A release run that moves the figures records them: SIGNOFF_FLAGS=--record.
+# The command and the project's own checks both run on the ECO's layout, and
+# either failing fails the target. A release run that moves the figures
+# records them: SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
-signoff: flow-ci gds
+signoff: flow-ci gds eco-gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks DB=$(ECO_BUILD)/final.odb NETLIST=$(ECO_BUILD)/final.v GDS=$(ECO_BUILD)/final.gds \
+	  SIGNOFF_DIR=build/signoff/kerala_tnr_eco || status=1; \
 	exit $$status
 
 clean:

@@ -26,6 +26,28 @@ A camera can be changed at any time by setting the lane's soft reset bit,
 writing the new geometry and clearing the bit again. The video port keeps
 sending well-formed blanking lines with EAV and SAV meanwhile.
 
+Status
+------
+
+While the lanes run, ``STATUS`` shows each lane's frame lock and buffer valid
+bits. Its sticky bits keep an event until the software clears it. They are
+the underflow bits ``STATUS[12]`` and ``STATUS[13]`` and, from release 1.2,
+the sync-lost bits ``STATUS[14]`` (lane 0) and ``STATUS[15]`` (lane 1). A
+sync-lost bit is set when a loss of sync ends the lane's frame lock. The
+interface gives the exact outcomes, and the software follows them like this:
+
+1. Read ``STATUS``.
+2. Write 1 only to the sticky bits that read as 1. A new event wins over the
+   write, but an event that comes after the read and before the write acts is
+   cleared with the earlier one.
+3. Read ``STATUS`` again. A loss of sync in that window still shows there as
+   a clear frame-locked bit, because a lane needs a vertical sync to relock.
+
+The sync-lost bit can lag the fall of the frame-locked bit by a few core
+cycles, so the software should count a clear frame-locked bit as damage too,
+whether or not the sync-lost bit is set yet. Soft reset and BIST neither set nor
+clear the sync-lost bits.
+
 Line timing limits
 ------------------
 
@@ -60,6 +82,10 @@ clock edge. Capture is one test clock cycle with ``scan_en`` low, in the same
 group order. ``rst_n`` drives every register reset directly in test mode and
 must stay high while shifting.
 
+Release 1.2 stitches each of its 12 new registers into a chain of its own
+group, so its chain lengths and order differ from those of release 1.1. Scan
+patterns for a 1.2 part must be made from the 1.2 netlist.
+
 Supplies
 --------
 
@@ -71,8 +97,12 @@ rely on it for core current.
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/kerala_tnr/handoff/`` from
-the final database of the closing run. None of them is kept in the repository.
+``make handoff`` writes the views below into ``build/eco/handoff/`` from the
+final database of the release 1.2 ECO (``build/eco/final.odb``). The release
+1.1 database in ``build/kerala_tnr/`` is the ECO's starting point and is not
+handed off. None of the views is kept in the repository. The netlist's
+equivalence is checked against the synthesized netlist of the patched RTL
+(``build/eco/1_synth.v``).
 
 ==============================  =======================================  =============================================
 View                            Written by                               Checked against
@@ -102,3 +132,15 @@ typical and fast corners. The fast view of the memories is characterized
 at -55 C and that of the standard cells at -40 C, and fast-corner hold at the
 SRAM pins is read with that difference in mind.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the sync-lost bits to release 1.1 as an ECO on its signed-off
+layout (``spec.rst``, section Release 1.2 ECO). The ECO keeps the pins, their
+order and the die outline, and its new logic lies between registers inside
+the core, so no change of pins or of the timing models is expected. The
+software needs the status handling above, and the test floor needs new scan
+patterns. The hand-off views now come from ``build/eco``. The figures of the
+release 1.2 layout will come from its sign-off run, F9. Until then the board
+timing in ``pinout.rst`` and the results in ``results.rst`` are those of
+release 1.1 (R8 and F8).

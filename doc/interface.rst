@@ -75,8 +75,9 @@ Address  Name                Type  Reset     Fields
                                              valid (bit 4 + 2 x lane + buffer), [8] BIST
                                              busy, [9] BIST done, [10] BIST refused,
                                              [11] BIST fail (any memory), [12] lane 0
-                                             underflow, [13] lane 1 underflow. [13:12]
-                                             are sticky and cleared by writing 1
+                                             underflow, [13] lane 1 underflow, [14]
+                                             lane 0 sync lost, [15] lane 1 sync lost.
+                                             [15:12] are sticky and cleared by writing 1
 0x03     INIT_WAIT           rw    100       [7:0] SDRAM power-up wait in us (100 to 200)
 0x04     REFRESH_INTERVAL    rw    468       [9:0] SDRAM cycles per owed refresh
 0x05     BIST_CONTROL        wo    0         [0] writing 1 starts BIST
@@ -95,6 +96,39 @@ BIST start clears ``BIST_RESULT`` and the done and refused bits, and a refused
 start sets refused. ``STATUS[11]`` is the OR of ``BIST_RESULT``. A start while
 BIST is busy is ignored. An SPI read returns the register's value as it was
 about three core cycles after the 8th rising edge of ``spi_sclk``.
+
+A lane loses sync when its sample position reaches ``LINE_LENGTH + 64`` with no
+line start. The loss ends line lock and frame lock, and where it ends frame
+lock it sets the lane's sync-lost bit (``STATUS[14]`` for lane 0, ``STATUS[15]``
+for lane 1). The bit stays set through the lane's relock and any later loss,
+until a write of 1 to it or ``rst_n`` clears it. A loss while the lane is line
+locked but not yet frame locked does not set the bit, and neither does the end
+of frame lock by the lane's soft reset, by the soft reset that a BIST run holds
+on both lanes, or by ``rst_n``. A soft reset leaves the bit as it is, and never
+cancels or repeats a loss that is already on its way to the core clock.
+
+The loss is detected on ``afe_clk`` and the bit is held on the core clock. The
+bit is set three to five core cycles after the ``afe_clk`` edge that ends frame
+lock, while the lane's frame-locked bit falls one to three core cycles after
+that edge, so a read can show frame lock lost with the sync-lost bit still
+clear. The recorder should count a clear frame-locked bit as damage too. Every
+loss that ends frame lock sets the bit exactly once, at any ratio of
+``afe_clk`` (74.25 to 120 MHz) to the core clock, because two such losses of a
+lane are at least a line apart.
+
+A write to ``STATUS`` acts three to five core cycles after the 24th rising
+edge of ``spi_sclk``. Where a write of 1 and a new event of the same bit act
+in the same core cycle, the event wins and the bit stays set. This holds for
+every sticky bit of ``STATUS``. A loss that sets the bit before the write acts
+is cleared together with the earlier one, so the recorder writes 1 only to the
+bits that it has just read as 1, and reads ``STATUS`` again after the write. A
+loss in that window still shows there as frame lock lost, because a lane needs
+a vertical sync to relock.
+
+A soft reset or BIST hold that reaches the lane's ``afe_clk`` logic in the
+cycle of a loss ends frame lock first, and the bit is not set. The pins can't
+place the two in one cycle, so a loss within a few ``afe_clk`` cycles of the
+``CONTROL`` write or BIST start may or may not set the bit.
 
 Lane registers
 ^^^^^^^^^^^^^^

@@ -6,6 +6,11 @@ supply pads of each rail and three I/O supply pads of each rail, 25 pads on
 each side of a square die. The ring is placed by ``flow/floorplan.tcl``, which
 lists the same order as the tables below.
 
+The pinout is the same in release 1.2, because its ECO keeps the pins, their
+order and the outline of the release 1.1 layout. The measured figures below
+come from R8, the release 1.1 layout, until the sign-off of release 1.2 (F9)
+gives its own.
+
 Pad order
 ---------
 

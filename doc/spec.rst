@@ -80,6 +80,8 @@ already line locked. A vertical sync whose line start ends the unlocked state
 does not frame lock, but the next one does. Lines before that are not tagged
 active, and the frame counter of the lane starts at that vertical sync. A loss
 of sync ends frame lock and clears the lane's two frame buffer valid bits.
+From release 1.2 a loss that ends frame lock also sets the lane's sticky
+sync-lost bit in ``STATUS`` (see `Configuration`_).
 
 Each sample enters the input FIFO as one 16-bit entry:
 
@@ -491,6 +493,15 @@ BIST registers act at once. A lane's picture parameters have shadow copies.
   is in soft reset. A register written in the same core cycle as a shadow load
   reaches the shadow at the next load.
 
+``STATUS`` has four sticky bits, an underflow bit and a sync-lost bit for each
+lane. The sync-lost bits (``STATUS[14]`` for lane 0 and ``STATUS[15]`` for
+lane 1) come with release 1.2. Each is set by a loss of sync that ends the
+lane's frame lock, and only a write of 1 or ``rst_n`` clears it. Where a new
+event and a write of 1 act in the same core cycle, the event wins. The
+interface gives the exact outcomes, including which ends of frame lock set the
+bit, its delay behind the frame-locked bit and how the host reads and clears
+it.
+
 Resets
 ------
 
@@ -502,8 +513,10 @@ Reset                   Minimum length      Effect
                                             initialization restarts.
 Lane soft reset         1 us                Clears the lane in both clock domains,
 (``CONTROL``)                               except the formatter's line timing and byte
-                                            phase. Aborts the lane's SDRAM streams at a
-                                            burst boundary and clears its valid bits.
+                                            phase and the toggles and synchronizers of
+                                            the lane's status bits. Aborts the lane's
+                                            SDRAM streams at a burst boundary and
+                                            clears its valid bits.
 BIST hold               while BIST runs     As a soft reset of both lanes.
 ======================  ==================  =========================================
 
@@ -749,7 +762,9 @@ arrival to the latest late one beside it.
 
 ``clk_core`` is built in five parts and rebalanced once routed. Every clock
 net leaves the tree stage within the PDK's fanout limit of 8, which holds on
-clock nets too, and the routed rebalance is the last edit of any clock net.
+clock nets too, and the routed rebalance is the last edit of any clock net in
+the flow. The release 1.2 ECO only connects its new registers to existing
+leaf nets (see `Release 1.2 ECO`_).
 
 Spine
   The pad's output runs east along the south band, then north through the
@@ -800,7 +815,7 @@ Routed rebalance
   0.45 ns before the latest register left, and descends into any branch whose
   earliest sink is before that, down to single registers and SRAMs. That leaves 0.2 ns of insertion and
   0.15 ns of skew for the step to sign-off's extraction and for the other
-  corners. No later stage edits a clock net.
+  corners. No later stage of the flow edits a clock net.
 
 The other clocks follow from the same structure:
 
@@ -854,7 +869,7 @@ The insertion budget at the slow corner follows the latest register of the
 tree stage of R7, a gated register of ``u_lane1.u_output_fifo`` behind the
 largest clock gate (555 registers, ``_233423_``). The tree stage figures come
 from the placement estimate, which reads later than the routed layout, and
-the routed ones from R8, the release layout, with F8's parasitics.
+the routed ones from R8, the layout of release 1.1, with F8's parasitics.
 
 ==========================================  ==========  ==========  ==========  ==========
 Segment                                     Tree stage  Cumulative  Routed      Cumulative
@@ -887,8 +902,10 @@ the chip is flat, its one level takes the whole budget.
 Revisions since RTL freeze
 --------------------------
 
-The RTL has not changed since the freeze (commit 369938d). The changes below
-are to the constraints, the physical design and this specification.
+The RTL in ``rtl/`` has not changed since the freeze (commit 369938d).
+Release 1.2 changes the design by an ECO patch, which ``make`` applies to a
+copy (see `Release 1.2 ECO`_). The other changes below are to the
+constraints, the physical design and this specification.
 
 ==========  ===================================================================
 Commit      Change
@@ -920,4 +937,97 @@ e450b55     ``sdram_dq`` carries 9.5 pF of board load in every mode.
             output, AFE trees balanced for ``shift`` and the SDRAM mux's test
             input delayed, every clock net within the fanout limit at the
             tree stage, and a routed rebalance that is the last clock edit.
+1.2 (ECO)   Sync-lost bits ``STATUS[14]`` and ``STATUS[15]``, added by
+            ``eco/sync_lost_rtl.patch`` and ``eco/function.tcl`` to the
+            release 1.1 database and signed off with
+            ``signoff/kerala_tnr_eco.toml``.
 ==========  ===================================================================
+
+Release 1.2 ECO
+^^^^^^^^^^^^^^^
+
+Release 1.2 adds the two sync-lost bits to the signed-off database of release
+1.1 (commit 6c5f591, layout R8) as an ECO rather than a new build. The frozen
+design in ``rtl/``, ``tb/``, ``constraints/`` and the flow's stage scripts
+stays as released, so ``make`` still rebuilds the 1.1 database byte for byte.
+``eco/eco.mk`` applies ``eco/*.patch`` to copies in ``build/eco/src`` and
+builds the ECO from the 1.1 database in ``build/eco``.
+
+In each lane the patch (``eco/sync_lost_rtl.patch``) adds a toggle to
+``sync_detector`` that flips when a loss of sync ends frame lock. A two-flop
+``sync_cell`` on the lane's back-end group clock and an edge detector behind
+it turn each flip into a pulse of one core cycle, in the same way as the
+formatter's underflow toggle. ``config_registers`` keeps the two sticky bits,
+where the pulse wins over a write of 1. That makes 12 new registers:
+
+=====================================  =====  ==========================================
+Register                               Count  Clock
+=====================================  =====  ==========================================
+``u_sync.sync_lost_toggle``            2      ``afe_clk``
+stages of ``u_sync_lost_sync``         4      the lane's back-end group clock (group 1
+                                              for lane 0, group 3 for lane 1)
+``sync_lost_before``                   2      the same
+``sync_lost``, the pulse               2      the same
+``u_regs.sync_lost_q[1:0]``            2      the global registers' clock (group 2)
+=====================================  =====  ==========================================
+
+A lane's toggle flips at most once a line, so each flip stays far longer than
+the synchronizer needs to take it. The path from ``u_sync.sync_lost_toggle``
+of each lane is therefore a synchronizer crossing, and it is listed with the
+other synchronizer crossings in the sign-off configuration of release 1.2.
+
+**Finding the difference.** ``make`` synthesizes the patched RTL with the
+release 1.1 settings, and ``eco/netlist_difference.py`` compares the result
+with the release 1.1 netlist. Registers, pads and macros keep their names
+from one synthesis to the next, but gates do not, so the script compares
+values instead of names. It drives the same random values on the outputs of
+every named register, pad and macro in both netlists and simulates every
+register input. Equal registers that synthesis merged under another name are
+matched by their inputs. The script finds the 12 new registers and two
+register inputs that now give other values, ``reg_read_data[14]`` and
+``reg_read_data[15]`` of the SPI read path. The fan-in cones of the new
+registers and of the two changed inputs are copied from the new netlist. 55
+of their gates are already in the layout with outputs that give the same
+values and are reused, which leaves 88 new gates.
+
+**Building it.** ``eco/function.tcl`` adds the 12 scan flops and 88 gates to
+the release 1.1 final database and removes the 32 read-data gates of
+``STATUS[15:14]`` that then feed nothing. The clock trees of release 1.1 are
+balanced, and a new buffer or branch would need another rebalance. A new
+register therefore joins a leaf net of its own clock at the nearest leaf
+driver with fewer than 8 pins, so it ends with the registers beside it and the
+net stays within the fanout limit. It takes its reset and scan enable from the
+nearest register of the same clock. Scan is full, so each new register is
+stitched into the chain of its own shift group next to the nearest scan flop
+of that group, which keeps the new scan paths within one group clock and
+short. A first synchronizer stage never ends a chain. The new cells are placed
+in free sites with every start cell locked, and the changed nets are routed
+incrementally.
+
+The release 1.1 repair rounds (``flow/eco_ports.tcl`` at the slow and then
+the fast corner, ``flow/eco_signoff.tcl`` and ``flow/eco_slew.tcl``) then run
+again on the changed layout through ``eco/round.tcl``, which holds every start
+cell ``dont_touch``, so a round can only add cells. Finishing and the stream
+are redone into ``build/eco/final.odb`` and ``build/eco/final.gds``.
+
+**Goals.** ``signoff/kerala_tnr_eco.toml`` signs off the ECO's layout with the
+same locked limits as release 1.1, the patched copies as the design and the
+resynthesized netlist as the synthesized one. Its ``[frozen]`` table starts
+from ``build/kerala_tnr/final.odb`` and keeps pins, pin order, outline and
+placement, with the 32 removed gates as its exceptions. The rest of the
+layout met every limit in F8, so the rounds should find little beyond the new
+nets and paths to repair, and we allow at most one repair cell (buffer, delay
+cell or diode) for each of the 100 cells of the patch:
+
+===================  ============  ===========================================================
+Goal                 Limit         Reason
+===================  ============  ===========================================================
+``cells_added``      100 to 200    12 scan flops and 88 gates, and at most one repair cell for
+                                   each of them
+``cells_removed``    at most 32    the release 1.1 read-data gates of ``STATUS[15:14]``
+``cells_moved``      0             every start cell is locked
+===================  ============  ===========================================================
+
+The ECO chain built on R8 is run E1, and F9 is its sign-off. Until F9 has
+run, the layout figures in this specification are those of the release 1.1
+runs named beside them.
