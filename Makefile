@@ -52,8 +52,7 @@ SIGNOFF_FLAGS ?=
 signoff: flow-ci gds eco-gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks DB=$(ECO_BUILD)/final.odb NETLIST=$(ECO_BUILD)/final.v GDS=$(ECO_BUILD)/final.gds \
-	  SIGNOFF_DIR=build/signoff/kerala_tnr_eco || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 clean:

@@ -103,8 +103,9 @@ lock it sets the lane's sync-lost bit (``STATUS[14]`` for lane 0, ``STATUS[15]``
 for lane 1). The bit stays set through the lane's relock and any later loss,
 until a write of 1 to it or ``rst_n`` clears it. A loss while the lane is line
 locked but not yet frame locked does not set the bit, and neither does the end
-of frame lock by the lane's soft reset, by the soft reset that a BIST run holds
-on both lanes, or by ``rst_n``. A soft reset leaves the bit as it is, and never
+of frame lock by the lane's soft reset or by ``rst_n``. A BIST run starts only
+with both lanes in soft reset, so its hold never ends frame lock itself, and a
+loss during the hold does not set the bit. A soft reset leaves the bit as it is, and never
 cancels or repeats a loss that is already on its way to the core clock.
 
 The loss is detected on ``afe_clk`` and the bit is held on the core clock. The
@@ -116,8 +117,9 @@ loss that ends frame lock sets the bit exactly once, at any ratio of
 ``afe_clk`` (74.25 to 120 MHz) to the core clock, because two such losses of a
 lane are at least a line apart.
 
-A write to ``STATUS`` acts three to five core cycles after the 24th rising
-edge of ``spi_sclk``. Where a write of 1 and a new event of the same bit act
+A write to ``STATUS`` acts on the third core clock edge after the edge that
+first samples the 24th rising edge of ``spi_sclk``, which is three to five core
+cycles after it. Where a write of 1 and a new event of the same bit act
 in the same core cycle, the event wins and the bit stays set. This holds for
 every sticky bit of ``STATUS``. A loss that sets the bit before the write acts
 is cleared together with the earlier one, so the recorder writes 1 only to the
@@ -125,10 +127,10 @@ bits that it has just read as 1, and reads ``STATUS`` again after the write. A
 loss in that window still shows there as frame lock lost, because a lane needs
 a vertical sync to relock.
 
-A soft reset or BIST hold that reaches the lane's ``afe_clk`` logic in the
-cycle of a loss ends frame lock first, and the bit is not set. The pins can't
-place the two in one cycle, so a loss within a few ``afe_clk`` cycles of the
-``CONTROL`` write or BIST start may or may not set the bit.
+A soft reset that reaches the lane's ``afe_clk`` logic in the cycle of a loss
+ends frame lock first, and the bit is not set. The pins can't place the two in
+one cycle, so a loss within a few ``afe_clk`` cycles of the ``CONTROL`` write
+may or may not set the bit.
 
 Lane registers
 ^^^^^^^^^^^^^^

@@ -7,7 +7,7 @@ ECO_DIGESTS := $(ECO_BUILD)/digests
 ECO_RESULTS := $(ECO_BUILD)/orfs/results/ihp-sg13g2/kerala_tnr/base
 ECO_START   := $(FLOW_BUILD)/final.odb
 
-.PHONY: eco-sources eco-synth eco-function eco-final eco-gds
+.PHONY: eco-sources eco-synth eco-function eco-final eco-gds eco-pictures
 
 $(ECO_DIGESTS)/%.md5: always
 	@mkdir -p $(ECO_DIGESTS)
@@ -41,7 +41,7 @@ $(ECO_SOURCES)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py)
 # Synthesis of the patched RTL, with the release 1.1 settings
 eco-synth: $(ECO_BUILD)/1_synth.v
 
-$(ECO_BUILD)/1_synth.v: $(ECO_DIGESTS)/synth.md5 $(ECO_SOURCES)/applied
+$(ECO_BUILD)/1_synth.v: $(ECO_DIGESTS)/synth.md5 | $(ECO_SOURCES)/applied
 	rm -rf $(ECO_BUILD)/orfs
 	mkdir -p $(ECO_BUILD)/logs
 	sources="$(CURDIR)/$(ECO_SOURCES)/rtl/kerala_pkg.sv $$(LC_ALL=C ls $(CURDIR)/$(ECO_SOURCES)/rtl/*.sv | grep -v /kerala_pkg.sv | tr '\n' ' ')"; \
@@ -117,3 +117,13 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/6_eco_slew.odb $(ECO_DIGESTS)/finish.md5
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(ECO_DIGESTS)/stream.md5
 	flow/stream.sh $(ECO_BUILD) "$(GDS_FILES)" > $(ECO_BUILD)/logs/6_stream.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/logs/6_stream.log; false)
+
+# Pictures of the ECO's layout and of its clock trees
+eco-pictures: $(ECO_BUILD)/final.odb scripts/layout_picture.py scripts/clock_picture.tcl scripts/draw_picture.py
+	mkdir -p $(ECO_BUILD)/pictures
+	klayout -b -r scripts/layout_picture.py -rd def_file=$(ECO_BUILD)/final.def -rd png_file=$(ECO_BUILD)/pictures/final.png \
+	  > $(ECO_BUILD)/pictures/final.log 2>&1 || (tail -20 $(ECO_BUILD)/pictures/final.log; false)
+	DB=$< SHAPES=$(ECO_BUILD)/pictures/final_clock.txt openroad -no_init -exit -threads 4 scripts/clock_picture.tcl \
+	  > $(ECO_BUILD)/pictures/final_clock.log 2>&1 || (tail -20 $(ECO_BUILD)/pictures/final_clock.log; false)
+	grep "^clock trees:" $(ECO_BUILD)/pictures/final_clock.log
+	klayout -b -r scripts/draw_picture.py -rd shape_file=$(ECO_BUILD)/pictures/final_clock.txt -rd png_file=$(ECO_BUILD)/pictures/final_clock.png

@@ -1,18 +1,19 @@
 # The project's own sign-off checks, beside the signoff command. Each reads the
-# final layout unless given DB=, NETLIST= or GDS= for an earlier stage.
+# shipped layout, the release 1.2 ECO's, unless given DB=, NETLIST= or GDS=
+# for another one.
 
 CHECKS_DIR     := build/checks
-DB             ?= build/kerala_tnr/final.odb
-NETLIST        ?= build/kerala_tnr/final.v
-GDS            ?= build/kerala_tnr/final.gds
+DB             ?= build/eco/final.odb
+NETLIST        ?= build/eco/final.v
+GDS            ?= build/eco/final.gds
 CHECK_MODES    ?= func shift bist
 CHECK_CORNERS  ?= slow typ fast
 CHECK_SDC_DIR  ?= constraints
 CHECK_TIMEOUT  ?= 3600
-SIGNOFF_DIR    ?= build/signoff/kerala_tnr
+SIGNOFF_DIR    ?= build/signoff/kerala_tnr_eco
 BOARD_DIR      ?= build/board
-SIGNOFF_RUN    ?= F8
-LAYOUT_RUN     ?= R8
+SIGNOFF_RUN    ?= F10
+LAYOUT_RUN     ?= E2
 CHECK_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -exit -threads 4
 
@@ -64,7 +65,7 @@ clock-report:
 	for mode in $(CHECK_MODES); do \
 	  for corner in $(CHECK_CORNERS); do \
 	    log=$(CHECKS_DIR)/clock/$${mode}_$${corner}.log; \
-	    MODE=$$mode CORNER=$$corner DB=$(DB) $(CHECK_OPENROAD) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+	    MODE=$$mode CORNER=$$corner DB=$(DB) SPEF_DIR=$(SIGNOFF_DIR)/parasitics $(CHECK_OPENROAD) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
 	    grep -E "^(mode|domain|clk|FAIL|CLOCK)" $$log || { tail -5 $$log; failed=1; }; \
 	  done; \
 	done; \
@@ -77,7 +78,7 @@ hold-buffers:
 shift-ir:
 	mkdir -p $(CHECKS_DIR)/shift_ir
 	timeout $(CHECK_TIMEOUT) python3 scripts/vcd_activity.py $(CHECKS_DIR)/scan/shift.vcd scan_shift_tb.dut > $(CHECKS_DIR)/shift_ir/activity.tsv
-	DB=$(DB) ACTIVITY=$(CHECKS_DIR)/shift_ir/activity.tsv $(CHECK_OPENROAD) scripts/shift_ir.tcl
+	DB=$(DB) SPEF_DIR=$(SIGNOFF_DIR)/parasitics ACTIVITY=$(CHECKS_DIR)/shift_ir/activity.tsv $(CHECK_OPENROAD) scripts/shift_ir.tcl
 
 tm2-spacing:
 	mkdir -p $(CHECKS_DIR)

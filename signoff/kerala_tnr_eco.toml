@@ -176,3 +176,10 @@ modes = ["shift"]
 input_ns = [4.0, 6.0]
 
 # Benches for the change
+[[extra_bench]]
+top = "sync_lost_tb"
+files = ["build/eco/src/tb/spi_host.sv", "build/eco/src/tb/sdram_model.sv", "build/eco/src/tb/pin_checker.sv",
+         "build/eco/src/tb/sync_lost_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=lanes +afe_ns=13.468", "+test=lanes +afe_ns=8.333", "+test=race +lane=0 +afe_ns=8.333",
+            "+test=race +lane=1 +afe_ns=13.468", "+test=resets +afe_ns=13.468"]
