@@ -13,7 +13,7 @@ CHECK_TIMEOUT  ?= 3600
 SIGNOFF_DIR    ?= build/signoff/kerala_tnr_eco
 BOARD_DIR      ?= build/board
 SIGNOFF_RUN    ?= F10
-LAYOUT_RUN     ?= E2
+LAYOUT_RUN     ?= E1
 CHECK_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -exit -threads 4
 
