@@ -5,9 +5,12 @@ The specification was reviewed against the requirements alone before design
 work began, and again later for the cases from S1 on. The clock distribution
 of the closure work (rows C1 to C8), and its rebuilt tree stage of release 1.1
 (rows C9 to C16), were each reviewed against the requirements and the clock
-plan alone. Each row gives the failing case, its severity, what
-changed in the specification, and the test or run that covers it. Testbench
-runs are named by their plusargs (``test=still`` and so on).
+plan alone. The sync-lost bits of release 1.2 (rows L1 to L14) were reviewed
+against the requirements, the interface and the change alone. Each row gives
+the failing case, its severity, what changed in the specification, and the
+test or run that covers it. Testbench runs are named by their plusargs
+(``test=still`` and so on); those of the release 1.2 bench for the change,
+``sync_lost_tb``, are marked so.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +280,111 @@ runs are named by their plusargs (``test=still`` and so on).
      - No change. The offset is taken at the mux inputs, and the clock report
        in ``shift`` judges the result. It is a margin of the AFE balancing.
      - Clock report script in ``shift`` on R7
+   * - L1
+     - A loss that comes after a read of STATUS has shown the bit set, and before the
+       write of 1 that clears it, is cleared with the earlier one. The gap
+       between the read and the write is about 8 us, and a lane can relock and
+       lose sync again within it.
+     - serious
+     - No change to the bits, since the change asks for sticky bits cleared by writing
+       1. The interface now says so and gives the procedure: write 1 only to
+       bits just read as 1, then read again. A loss in that window still shows
+       there as frame lock lost, because a lane needs a vertical sync to
+       relock.
+     - Interface text only. ``sync_lost_tb`` ``test=race`` shows that a write acting
+       after the set clears the bit
+   * - L2
+     - A write of 1 and a loss in one core cycle cannot be placed from the pins,
+       because the interface gave neither the write's delay nor the set's.
+     - minor
+     - The interface gives the write's action (third core edge after the edge that
+       first samples the 24th ``spi_sclk`` edge) and the set (three to five
+       core cycles after the loss edge). In the cycle where both act, the loss
+       wins.
+     - ``sync_lost_tb`` ``test=race,lane=0`` and ``lane=1``: writes acting one cycle
+       before, on and after the set
+   * - L3
+     - A soft reset that reaches the lane in the cycle of a loss has no outcome that
+       the pins can check.
+     - minor
+     - The interface states the outcome (the soft reset ends frame lock first, no bit)
+       and that a loss within a few ``afe_clk`` cycles of the ``CONTROL`` write
+       may or may not set the bit.
+     - ``sync_lost_tb`` ``test=resets``: soft reset after the last line start and
+       before the loss sample, no bit
+   * - L4
+     - A soft reset that arrives while a loss is crossing could cancel or repeat the
+       event, and the text read both ways.
+     - minor
+     - The interface says that a soft reset never cancels or repeats a loss already on
+       its way. The toggle and its synchronizer are reset by ``rst_n`` alone.
+     - ``sync_lost_tb`` ``test=race`` (soft reset written after frame lock reads lost
+       still gives the bit) and ``test=resets``. A design that masked the pulse
+       only inside the window where the outcome is free would pass every test;
+       the RTL patch was read for it
+   * - L5
+     - The rule for a loss in the cycle of the BIST hold was not stated.
+     - minor
+     - A BIST run starts only with both lanes in soft reset, so its hold never ends
+       frame lock itself. The interface now says so, and that a loss during the
+       hold does not set the bit.
+     - ``test=bist`` and ``sync_lost_tb`` ``test=resets`` (cameras stopped and
+       restarted during the hold)
+   * - L6
+     - "Every loss sets the bit once" contradicted the rule that a loss while only
+       line locked does not set it.
+     - minor
+     - The sentence now reads "every loss that ends frame lock".
+     - ``sync_lost_tb`` ``test=lanes`` at both clock ratios: losses while only line
+       locked give no bit
+   * - L7
+     - The priority of an underflow over a write of 1 to ``STATUS[13:12]`` was not
+       stated.
+     - minor
+     - The interface states it for every sticky bit of ``STATUS``. The release 1.1 RTL
+       already gives the event priority.
+     - Not tested for the underflow bits; the RTL was read for it
+   * - L8
+     - The delays of the frame-locked bit and of the sync-lost bit could not be
+       recomputed, so a bench could not place a read between them.
+     - minor
+     - The interface gives both as ranges from the ``afe_clk`` edge that ends frame
+       lock: one to three core cycles and three to five.
+     - ``sync_lost_tb`` ``test=race``: the gap between the first reads that show each,
+       0 to 4 cycles
+   * - L9
+     - A relock and a second loss before a read.
+     - none
+     - None needed. The bit stays set, and a write of 1 clears it once.
+     - ``sync_lost_tb`` ``test=lanes``
+   * - L10
+     - Both lanes lose sync on one ``afe_clk`` edge.
+     - none
+     - None needed. Each lane crosses separately, and a read can show one bit before
+       the other.
+     - ``sync_lost_tb`` ``test=lanes``, ``test=resets``
+   * - L11
+     - ``afe_clk`` equal to the core clock: two losses must not merge.
+     - none
+     - None needed. Losses that end frame lock are at least a line apart, and the
+       crossing needs at most five core cycles.
+     - ``sync_lost_tb`` ``test=lanes,afe_ns=8.333`` and
+       ``test=race,lane=0,afe_ns=8.333``; ``test=burst``
+   * - L12
+     - ``afe_clk`` at its slowest, 74.25 MHz, against the five-cycle bound.
+     - none
+     - None needed. The toggle flips on the edge that ends frame lock, and the bound
+       keeps one cycle of margin.
+     - ``sync_lost_tb`` runs at 13.468 ns
+   * - L13
+     - ``rst_n`` during or just after a loss.
+     - none
+     - None needed. ``rst_n`` clears the bit, the toggle and the synchronizer, and its
+       100 ns cover the crossing.
+     - ``test=resets`` and ``sync_lost_tb`` ``test=resets``
+   * - L14
+     - A write of 1 to ``STATUS[15:12]`` together.
+     - none
+     - None needed. Each bit written 1 is cleared and each written 0 is kept.
+     - ``test=init`` and ``test=soft_reset`` (the frozen write of 0x3000 keeps lane
+       1's sync-lost bit)

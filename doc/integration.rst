@@ -141,6 +141,5 @@ order and the die outline, and its new logic lies between registers inside
 the core, so no change of pins or of the timing models is expected. The
 software needs the status handling above, and the test floor needs new scan
 patterns. The hand-off views now come from ``build/eco``. The figures of the
-release 1.2 layout will come from its sign-off run, F9. Until then the board
-timing in ``pinout.rst`` and the results in ``results.rst`` are those of
-release 1.1 (R8 and F8).
+release 1.2 layout come from its sign-off run F10 on layout E1, and the board
+timing in ``pinout.rst`` and the results in ``results.rst`` are theirs.

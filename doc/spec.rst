@@ -937,7 +937,7 @@ e450b55     ``sdram_dq`` carries 9.5 pF of board load in every mode.
             output, AFE trees balanced for ``shift`` and the SDRAM mux's test
             input delayed, every clock net within the fanout limit at the
             tree stage, and a routed rebalance that is the last clock edit.
-1.2 (ECO)   Sync-lost bits ``STATUS[14]`` and ``STATUS[15]``, added by
+f801b1b     Release 1.2: sync-lost bits ``STATUS[14]`` and ``STATUS[15]``, added by
             ``eco/sync_lost_rtl.patch`` and ``eco/function.tcl`` to the
             release 1.1 database and signed off with
             ``signoff/kerala_tnr_eco.toml``.
@@ -1028,6 +1028,7 @@ Goal                 Limit         Reason
 ``cells_moved``      0             every start cell is locked
 ===================  ============  ===========================================================
 
-The ECO chain built on R8 is run E1, and F9 is its sign-off. Until F9 has
-run, the layout figures in this specification are those of the release 1.1
-runs named beside them.
+The ECO chain built on R8 is run E1, and F10 is its sign-off. F10 found 133
+cells added, 32 removed and none moved or resized, and 460 nets routed again.
+The layout figures elsewhere in this specification are those of the release
+1.1 runs named beside them, which the ECO leaves as they were.

@@ -124,7 +124,7 @@ foreach {net pad_master volts} {VDD sg13g2_IOPadVdd 1.2 VSS sg13g2_IOPadVss 0.0}
 }
 
 # Functional figure from signoff, for comparison
-set signoff_report build/signoff/kerala_tnr/report.json
+set signoff_report [file dirname $spef_dir]/report.json
 if {[file exists $signoff_report]} {
   set text [read [set file [open $signoff_report]]]
   close $file
