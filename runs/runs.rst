@@ -301,3 +301,63 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      -
      -
      - ``route-7.rst``
+   * - E0
+     - 16ce0cf, trial edits
+     - first trial of ``eco/function.tcl`` on R8's final database, scratch folder
+     - frozen: 100 added, 32 removed, 0 moved
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - ``eco-1.rst``
+   * - E1
+     - 16ce0cf and de83eb9's rounds
+     - release 1.2 ECO chain (``make eco-gds``) on R8, in R8's build folder
+     - +0.358 after the slew round (round's own session)
+     -
+     - +0.110 (slow, round's session)
+     - 0
+     - 0 (router)
+     - 1.51
+     - ``eco-1.rst``
+   * - F9
+     - de83eb9
+     - sign-off of E1 without the decks and the project checks, beside R9
+     - +0.358 (func); shift +0.750
+     - 0
+     - +0.025 (fast, ``shift``)
+     -
+     -
+     -
+     - ``eco-1.rst``
+   * - R9
+     - 00739cc
+     - release 1.1 rebuilt from an empty folder (``make gds``), stopped after the ``shift`` round
+     - every database from ``2_4_pdn.odb`` to ``6_eco_shift.odb`` equal to R8's but ``5_1_grt.odb``
+     -
+     -
+     -
+     -
+     -
+     - ``eco-1.rst``
+   * - F10
+     - f801b1b
+     - full sign-off of E1 in ``make signoff`` (R8's build folder), alone
+     - +0.358 (func); shift +0.750
+     - 0
+     - +0.025 (fast, ``shift``)
+     -
+     - 0 (PDK deck, density)
+     - 1.51
+     - ``eco-1.rst``
+   * - F10r
+     - f801b1b
+     - ``signoff run --release`` on E1, after F10, alone
+     - SIGNOFF PASS, 30 checks
+     -
+     -
+     -
+     -
+     -
+     - ``eco-1.rst``

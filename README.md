@@ -9,26 +9,30 @@ sends 8-bit BT.656-style 4:2:2 to the recorder. The previous frame of both
 channels sits in an external 16-bit SDR SDRAM at 4 bits per pixel. The core runs
 at 120 MHz with ten single-port SRAMs inside a 100-pad ring.
 
-![Routed chip, run R8: standard cells in green, the four SRAM strips, the supply grid and the clock spine and distribution in red inside the 100-pad ring](doc/images/kerala_tnr_routed.png)
+![Routed chip of release 1.2, run E1: standard cells in green, the four SRAM strips, the supply grid and the clock spine and distribution in red inside the 100-pad ring](doc/images/kerala_tnr_routed.png)
 
-The picture is written by `scripts/layout_picture.py` (`make picture-final`)
-from the final database of R8. The clock trees and the placement density of
-the same layout are in `runs/r8_clock.png` and `runs/r8_density.png`.
+The picture is written by `scripts/layout_picture.py` (`make eco-pictures`)
+from the final database of E1, the release 1.2 layout. The clock trees of the
+same layout are in `runs/e1_clock.png`, and the placement density of release
+1.1 in `runs/r8_density.png`.
 
-The RTL is frozen (specification, section RTL freeze).
+The RTL in `rtl/` is frozen (specification, section RTL freeze). Release 1.2
+changes the design by an ECO patch in `eco/`, which `make` applies to a copy.
 
 ## Releases
 
 Each release is named by a commit, since tags do not land here. Release 1.0
 is 306ae6d, which carries its records; its layout was built from 7180c8c, and
 the commits between change no design input. Release 1.1 is 6c5f591, whose
-`make signoff` built R8. A release's design is rebuilt by checking out its
+`make signoff` built R8. Release 1.2 is f801b1b, whose `make signoff` builds
+R8 and then the ECO E1. A release's design is rebuilt by checking out its
 commit and running `make signoff`.
 
 | Release | Commit | Layout and sign-off | Verdict | Changes |
 |---|---|---|---|---|
 | 1.0 | 306ae6d | R6, F6, F6r (`runs/route-6.rst`) | not signed off: SIGNOFF FAIL, and the own clock report failed (3.659 ns insertion, 0.697 ns skew at the slow corner) | first release |
 | 1.1 | 6c5f591 | R8, F8, F8r (`runs/route-7.rst`) | signed off: SIGNOFF PASS (F8), own checks 10 of 10 passed; release bars SIGNOFF PASS (F8r) | clock trees rebuilt at the tree stage, 9.5 pF on `sdram_dq`, a slew round after the last ECO round |
+| 1.2 | f801b1b | E1, F10, F10r (`runs/eco-1.rst`) | signed off: SIGNOFF PASS (F10), own checks 10 of 10 passed; release bars SIGNOFF PASS (F10r) | sticky sync-lost bits `STATUS[15:14]`, as a functional ECO on the release 1.1 database |
 
 Release 1.1 changes these against 1.0:
 
@@ -57,39 +61,76 @@ with 29 checks passed, the record check among them. The commits after 6c5f591 ch
 documents, run records, `runs/signoff.csv` (recorded by F8) and
 `signoff/pending`.
 
+Release 1.2 changes these against 1.1, as an ECO on R8's database
+(specification, section Release 1.2 ECO):
+
+- `STATUS[14]` and `STATUS[15]` are sticky sync-lost bits of lane 0 and
+  lane 1, set by a loss of sync that ends frame lock and cleared by writing 1
+  or by `rst_n` (`doc/interface.rst`). The RTL and bench changes are the
+  patches `eco/sync_lost_rtl.patch` and `eco/sync_lost_tb.patch`.
+- `eco/netlist_difference.py` finds what the patched netlist adds (12
+  registers, 88 gates, and new cones for the read data of `STATUS[15:14]`),
+  `eco/function.tcl` places and routes it on R8 without moving a start cell,
+  and release 1.1's repair rounds run again through `eco/round.tcl`.
+- `signoff/kerala_tnr_eco.toml` signs it off, with a `[frozen]` table and
+  goals on the cells added, removed and moved. `make signoff` builds 1.1's
+  database, then the ECO, and signs off the ECO's layout. `make handoff`
+  writes the ECO's views.
+
+**Release 1.2 is signed off.** `make signoff SIGNOFF_FLAGS=--record` in a
+clean checkout of f801b1b gave SIGNOFF PASS on `signoff/kerala_tnr_eco.toml`
+(F10, 29 checks passed, `frozen` and the ECO's goals among them: 133 cells
+added, 32 removed, none moved) and passed all ten own checks on the ECO's
+layout E1. `signoff run --release` after it, alone (F10r), gave SIGNOFF PASS with 30 checks passed, the record check among them.
+`signoff/pending` is empty.
+
+Not done as asked: that checkout's `build` was R8's build folder, which held
+R8 and E1, not an empty one. Every stage of 1.1 and of the ECO was up to date
+by its digests, so `make` redid only the patched sources, the placement
+timing, the floorplan check and the early run before the sign-off. E1 itself
+was built in that folder while other runs shared the machine. A rebuild of
+1.1 from an empty folder (R9) matched R8 byte for byte in every database from
+the grid to the `shift` round, but the global route's, and was stopped there
+to leave the machine to F10 (`runs/eco-1.rst`). The commits after f801b1b
+change documents, run records, `runs/signoff.csv` (recorded by F10) and an
+informational line of the shift IR check.
+
 ## Targets and results
 
-Every figure comes from the run named beside it (`runs/runs.rst`). R8 is the
-release layout and F8 the signoff command's run on it, inside `make signoff`.
-"own" marks the project's scripts (`make own-checks`, also part of `make
-signoff`) on R8 with F8's parasitics.
+Every figure comes from the run named beside it (`runs/runs.rst`). E1 is the
+release 1.2 layout and F10 the signoff command's run on it, inside `make
+signoff` at f801b1b. "own" marks the project's scripts (`make own-checks`, also
+part of `make signoff`) on E1 with F10's parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist`, slow corner | 8.333 ns, 0.25 ns uncertainty | +0.358 ns, TNS 0 | F8 |
-| Setup, `shift`, slow corner | 10 ns test clock, 40 ns groups | +0.750 ns, TNS 0 | F8 |
-| Hold, every mode, slow and fast corners | 50 ps uncertainty | +0.032 ns (fast), +0.110 ns (slow) | F8 |
-| SDRAM read capture, slow corner | 8.3 ns input delay | met; the layout needs the data 8.66 ns after `sdram_clk` | F8, own |
-| Insertion delay from the pad, slow corner | 3.5 ns in every mode (aim 3.35 ns) | 3.291 ns (`clk_core`, `clk_shift1`), 2.832 ns (`clk_afe`), 3.049 ns (`clk_sdram`); 2.117 ns typical | own |
-| Skew per domain, slow corner | 0.6 ns in every mode (aim 0.50 ns) | 0.416 ns (`clk_core`), 0.485 ns (`clk_shift2`), 0.338 ns (`clk_afe`), 0.206 ns (`clk_sdram`); 0.299 ns typical | own |
-| Port-register skew, clock-pin slew | sign-off's limits | every item passes, port skew 0.314 ns, clock-pin slew 53 ps | F8 |
-| Slew, capacitance, fanout, board loads | Liberty, SDC, fanout 8 | every item passes, 9.5 pF on `sdram_dq` | F8 |
+| Setup, `func` and `bist`, slow corner | 8.333 ns, 0.25 ns uncertainty | +0.358 ns, TNS 0 | F10 |
+| Setup, `shift`, slow corner | 10 ns test clock, 40 ns groups | +0.750 ns, TNS 0 | F10 |
+| Hold, every mode, slow and fast corners | 50 ps uncertainty | +0.025 ns (fast, `shift`, a new scan path), +0.032 ns (fast, `func`), +0.110 ns (slow) | F10 |
+| SDRAM read capture, slow corner | 8.3 ns input delay | met; the layout needs the data 8.66 ns after `sdram_clk` | F10, own |
+| Insertion delay from the pad, slow corner | 3.5 ns in every mode (aim 3.35 ns) | 3.291 ns (`clk_core`, `clk_shift1`), 3.292 ns (`clk_shift2`), 2.831 ns (`clk_afe`), 3.049 ns (`clk_sdram`); 2.117 ns typical | own |
+| Skew per domain, slow corner | 0.6 ns in every mode (aim 0.50 ns) | 0.414 ns (`clk_core`), 0.487 ns (`clk_shift2`), 0.338 ns (`clk_afe`), 0.206 ns (`clk_sdram`); 0.300 ns typical | own |
+| Port-register skew, clock-pin slew | sign-off's limits | every item passes, port skew 0.314 ns, clock-pin slew 54 ps | F10 |
+| Slew, capacitance, fanout, board loads | Liberty, SDC, fanout 8 | every item passes, 9.5 pF on `sdram_dq` | F10 |
 | Hold buffers | 8% of cell area | 1.22% (1127 cells) | own |
-| Static IR, workload x1.25 | 24 mV per rail (2%) | 6.48 mV VDD, 5.24 mV VSS | F8 |
+| Static IR, workload x1.25 | 24 mV per rail (2%) | 6.49 mV VDD, 5.25 mV VSS | F10 |
 | Static IR, shift power x1.25 | 24 mV per rail | 6.03 mV VDD, 4.55 mV VSS | own |
-| Workload power | no limit; drives the IR check | 119.3 mW, of which 66.5 mW in the pads and 29.5 mW in the clock network (estimate) | F8 |
+| Workload power | no limit; drives the IR check | 119.4 mW | F10 |
 | TM2.bR spacing | 5 um over 50 um | no violation | own |
-| Lane throughput | one sample per core cycle | 1.000 samples per cycle | F8 (bench) |
-| Latency over one line | 96 sample clocks | 80 sample clocks over one line | F8 (bench) |
-| Gate simulation, final netlist | every run from random starts | 24 of 24 | F8 |
-| Scan chains | 16, four per group, within 5% | 773 to 796 flops (3.0%) | own |
+| Lane throughput | one sample per core cycle | 1.000 samples per cycle | F10 (bench) |
+| Latency over one line | 96 sample clocks | 80 sample clocks over one line | F10 (bench) |
+| Gate simulation, final netlist | every run from random starts | 24 of 24 | F10 |
+| ECO: start cells moved, removed, added | 0, at most 32, 100 to 200 (specification, section Release 1.2 ECO) | 0, 32, 133; pins, pin order and outline unchanged | F10 (frozen, goals) |
+| ECO against the patched RTL | equivalent | `equiv` and `rtl` pass on the resynthesized patched netlist | F10 |
+| Bench, coverage, mutants of the patched RTL | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs and 5 runs of `sync_lost_tb` pass; 97.0% lines, 94.4% branches; 27 of 30, 18 of 20 | F10 |
+| Scan chains | 16, four per group, within 5% | 773 to 799 flops (3.4%), 12 ECO flops in the chains of their groups | own |
 | Shift and BIST on the final netlist | pass | pass, all 16 chains and all ten memories, each memory's injected fault reported | own |
 | Utilization after SRAM halos | 52% at placement | 52.3% routed | own |
 | Die | 2772 um square, as frozen | 2772 um square, core 2030 um | own |
 | Signal layers | Metal1 to Metal5 | every signal and clock wire | own (floorplan check) |
-| Router violations, antennas | 0 | 0, 0 | R8, F8 |
-| LVS | clean | clean | F8 |
-| DRC and density | clean | clean | F8 |
+| Router violations, antennas | 0 | 0, 0 | E1, F10 |
+| LVS | clean | clean | F10 |
+| DRC and density | clean | clean | F10 |
 
 The DRC line is the kit's deck with its density rules, run by the signoff
 command. The sign-off does not count the kit's own bond pad against I/O cell
@@ -105,10 +146,11 @@ signal or clock wire above Metal5 outside the bond pads and pad cells.
 | `rtl/` | SystemVerilog, one module per file; `kerala_tnr` is the chip top with the pads, `tnr_core` the core |
 | `model/` | bit-exact Python reference model, composite generator and case generator |
 | `tests/cases/` | bench input streams and expected bytes, generated by `model/make_cases.py` |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench of release 1.1; release 1.2 patches it and adds `sync_lost_tb` |
 | `constraints/` | SDC for the `func`, `shift` and `bist` modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `signoff/` | sign-off configuration, the specification's locked limits, open items |
+| `eco/` | release 1.2 ECO: RTL and bench patches, the patched design's description, the netlist difference, the function stage and the round wrapper, and their make rules |
+| `signoff/` | sign-off configurations of release 1.1 (`kerala_tnr.toml`) and of the shipped release 1.2 (`kerala_tnr_eco.toml`), the specification's locked limits, open items |
 | `scripts/` | the project's own checks, with their bad inputs in `tests/faults/` |
 | `runs/` | run table, run records and pictures |
 
@@ -127,16 +169,18 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the lock check, the model's self-tests and case regeneration, the
-signoff bench, coverage and mutant checks, the four-state simulation, and the
-flow through global placement with its timing, the floorplan check and the
-early sign-off run.
+signoff bench, coverage and mutant checks and the four-state simulation on the
+patched release 1.2 design, and the flow through global placement with its
+timing, the floorplan check and the early sign-off run.
 
 Other targets: `make place` (synthesis to placement), `make gds` (through the
 clock tree, the SDRAM output chains, routing, the clock rebalance, the ECO
-rounds, the slew round, finishing and fill, about three hours at 8 threads), `make handoff`
-(`doc/integration.rst`), `make model-check`, `make bench`, `make mutants`,
+rounds, the slew round, finishing and fill of release 1.1, about three hours at 8 threads),
+`make eco-gds` (the release 1.2 ECO on that database, about an hour), `make handoff`
+(the ECO's views, `doc/integration.rst`), `make eco-pictures`, `make model-check`, `make bench`, `make mutants`,
 `make own-checks` (the project's own sign-off scripts), `make results-tables`
-and `make signoff` (everything, then the full `signoff run` and the own
-checks; a release adds `SIGNOFF_FLAGS=--record`). `build/` holds every result and may be a link to a cache folder. A
+and `make signoff` (everything, then the full `signoff run` of
+`signoff/kerala_tnr_eco.toml` and the own checks on the ECO's layout; a
+release adds `SIGNOFF_FLAGS=--record`). `build/` holds every result and may be a link to a cache folder. A
 stage is redone when the content of its scripts or constraints changes, not
-their dates (digests in `build/kerala_tnr/digests`).
+their dates (digests in `build/kerala_tnr/digests` and `build/eco/digests`).
