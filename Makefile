@@ -1,8 +1,7 @@
 # Kerala-TNR: RTL to placed chip, checks and sign-off
 
-# The shipped design is release 1.2, the ECO on the release 1.1 layout
-SIGNOFF_CONFIG := signoff/kerala_tnr_eco.toml
-HANDOFF_BUILD  := build/eco
+SIGNOFF_CONFIG := signoff/kerala_tnr.toml
+HANDOFF_BUILD  := build/kerala_tnr
 PYTHON         ?= python3
 export TMPDIR  ?= /tmp
 
@@ -12,7 +11,6 @@ all: gds
 
 include flow/Makefile.inc
 include scripts/checks.mk
-include eco/eco.mk
 
 # Reference model
 model-check:
@@ -26,14 +24,14 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # Function checks of the signoff command
-bench: eco-sources
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/bench
 
-mutants: eco-sources
+mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
-fourstate: eco-sources
-	scripts/fourstate.sh $(ECO_SOURCES)/rtl
+fourstate:
+	scripts/fourstate.sh rtl
 
 # Continuous integration
 test:
@@ -45,11 +43,11 @@ test:
 	  fourstate  "$(MAKE) fourstate" \
 	  flow       "$(MAKE) flow-ci"
 
-# The command and the project's own checks both run on the ECO's layout, and
+# The command and the project's own checks both run on the layout, and
 # either failing fails the target. A release run that moves the figures
 # records them: SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
-signoff: flow-ci gds eco-gds
+signoff: flow-ci gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \

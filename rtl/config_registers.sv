@@ -18,6 +18,7 @@ module config_registers
   input  logic [1:0]   lane_in_reset,
   input  logic [1:0]   lane_frame_locked,
   input  logic [1:0]   lane_underflow,
+  input  logic [1:0]   lane_sync_lost,
   input  logic [15:0]  drop_count,
   input  logic [15:0]  late_count,
   input  logic         sdram_ready,
@@ -44,6 +45,7 @@ module config_registers
   logic        lane1_select;
   logic [1:0]  control_q;
   logic [1:0]  underflow_q;
+  logic [1:0]  sync_lost_q;
   logic [15:0] status;
   logic [15:0] global_read_data;
   logic [15:0] lane0_read_data;
@@ -93,6 +95,21 @@ module config_registers
     end
   end
 
+  // Sticky sync-lost bits, where a new loss wins over a clear
+  always_ff @(posedge clk_global or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_lost_q <= 2'b00;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_sync_lost[lane]) begin
+          sync_lost_q[lane] <= 1'b1;
+        end else if (reg_write && global_select && (reg_address[3:0] == 4'h2) && reg_write_data[14 + lane]) begin
+          sync_lost_q[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // Soft reset requests
   always_ff @(posedge clk_global or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,7 +120,7 @@ module config_registers
   end
 
   // Status and read data
-  assign status = {2'b00, underflow_q, |bist_result, bist_refused, bist_done, bist_busy,
+  assign status = {sync_lost_q, underflow_q, |bist_result, bist_refused, bist_done, bist_busy,
                    buffer_valid, 1'b0, lane_frame_locked, sdram_ready};
 
   always_comb begin

@@ -18,6 +18,7 @@ module sync_detector
   output logic        line_start,
   output logic        previous_line_active,
   output logic        frame_locked,
+  output logic        sync_lost_toggle,
   output afe_params_t applied_params,
   output logic        params_changed
 );
@@ -142,6 +143,7 @@ module sync_detector
       line_number  <= '0;
       line_locked  <= 1'b0;
       frame_locked <= 1'b0;
+      sync_lost_toggle <= 1'b0;
     end else if (soft_reset || !valid2) begin
       valid3       <= 1'b0;
       line_start3  <= 1'b0;
@@ -168,6 +170,9 @@ module sync_detector
         if (position == last_locked_position) begin
           line_locked  <= 1'b0;
           frame_locked <= 1'b0;
+          if (frame_locked) begin
+            sync_lost_toggle <= !sync_lost_toggle;
+          end
         end
       end
     end

@@ -73,6 +73,7 @@ module tnr_core
   logic [1:0]   lane_frame_start;
   logic [1:0]   lane_frame_locked;
   logic [1:0]   lane_underflow;
+  logic [1:0]   lane_sync_lost;
   logic [15:0]  drop_count;
   logic [15:0]  late_count;
   logic [7:0]   init_wait;
@@ -206,6 +207,7 @@ module tnr_core
     .lane_in_reset      (lane_in_reset),
     .lane_frame_locked  (lane_frame_locked),
     .lane_underflow     (lane_underflow),
+    .lane_sync_lost     (lane_sync_lost),
     .drop_count         (drop_count),
     .late_count         (late_count),
     .sdram_ready        (sdram_ready),
@@ -258,6 +260,7 @@ module tnr_core
     .frame_start        (lane_frame_start[0]),
     .frame_locked       (lane_frame_locked[0]),
     .underflow          (lane_underflow[0]),
+    .sync_lost          (lane_sync_lost[0]),
     .drop_count         (drop_count[7:0]),
     .late_count         (late_count[7:0]),
     .rd_request         (rd_request[0]),
@@ -308,6 +311,7 @@ module tnr_core
     .frame_start        (lane_frame_start[1]),
     .frame_locked       (lane_frame_locked[1]),
     .underflow          (lane_underflow[1]),
+    .sync_lost          (lane_sync_lost[1]),
     .drop_count         (drop_count[15:8]),
     .late_count         (late_count[15:8]),
     .rd_request         (rd_request[1]),

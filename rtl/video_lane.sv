@@ -25,6 +25,7 @@ module video_lane
   output logic         frame_start,
   output logic         frame_locked,
   output logic         underflow,
+  output logic         sync_lost,
   output logic [7:0]   drop_count,
   output logic [7:0]   late_count,
 
@@ -92,6 +93,7 @@ module video_lane
   logic [16:0] output_data;
   logic        output_pop;
   logic        underflow_toggle;
+  logic        sync_lost_toggle;
 
   sync_detector u_sync (
     .clk                  (clk_afe),
@@ -105,6 +107,7 @@ module video_lane
     .line_start           (afe_line_start),
     .previous_line_active (afe_previous_line_active),
     .frame_locked         (afe_frame_locked),
+    .sync_lost_toggle     (sync_lost_toggle),
     .applied_params       (detector_params),
     .params_changed       (detector_params_changed)
   );
@@ -531,6 +534,27 @@ module video_lane
     end else begin
       underflow_before <= underflow_synced;
       underflow        <= underflow_synced != underflow_before;
+    end
+  end
+
+  // Sync-lost status
+  logic sync_lost_synced;
+  logic sync_lost_before;
+
+  sync_cell u_sync_lost_sync (
+    .clk   (clk_back),
+    .rst_n (rst_core_n),
+    .d     (sync_lost_toggle),
+    .q     (sync_lost_synced)
+  );
+
+  always_ff @(posedge clk_back or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sync_lost_before <= 1'b0;
+      sync_lost        <= 1'b0;
+    end else begin
+      sync_lost_before <= sync_lost_synced;
+      sync_lost        <= sync_lost_synced != sync_lost_before;
     end
   end
 

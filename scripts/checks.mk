@@ -1,19 +1,18 @@
 # The project's own sign-off checks, beside the signoff command. Each reads the
-# shipped layout, the release 1.2 ECO's, unless given DB=, NETLIST= or GDS=
-# for another one.
+# final layout unless given DB=, NETLIST= or GDS= for an earlier stage.
 
 CHECKS_DIR     := build/checks
-DB             ?= build/eco/final.odb
-NETLIST        ?= build/eco/final.v
-GDS            ?= build/eco/final.gds
+DB             ?= build/kerala_tnr/final.odb
+NETLIST        ?= build/kerala_tnr/final.v
+GDS            ?= build/kerala_tnr/final.gds
 CHECK_MODES    ?= func shift bist
 CHECK_CORNERS  ?= slow typ fast
 CHECK_SDC_DIR  ?= constraints
 CHECK_TIMEOUT  ?= 3600
-SIGNOFF_DIR    ?= build/signoff/kerala_tnr_eco
+SIGNOFF_DIR    ?= build/signoff/kerala_tnr
 BOARD_DIR      ?= build/board
-SIGNOFF_RUN    ?= F10
-LAYOUT_RUN     ?= E1
+SIGNOFF_RUN    ?= F11
+LAYOUT_RUN     ?= R10
 CHECK_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -exit -threads 4
 

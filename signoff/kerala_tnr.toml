@@ -64,10 +64,10 @@ reason = "every signal pad drives or receives a board load of 5 to 10 pF, above 
 # Clock-domain crossings
 # Every signal between clk_core, clk_afe and clk_sdram goes through a two-flop
 # synchroniser: the Gray-coded FIFO pointers, the toggles of the parameter and
-# reset handshakes, and levels that change at most once a frame.
+# reset handshakes, the sync-lost toggles, and levels that change at most once a frame.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_lane0.u_formatter.underflow_toggle", "u_core.u_lane0.u_input_fifo.rd_pointer_gray", "u_core.u_lane0.u_input_fifo.wr_pointer_gray", "u_core.u_lane0.u_output_fifo.rd_pointer_gray", "u_core.u_lane0.u_output_fifo.wr_pointer_gray", "u_core.u_lane0.u_param_sync.acknowledge_toggle", "u_core.u_lane0.u_param_sync.request_toggle", "u_core.u_lane0.u_param_sync.return_acknowledge_toggle", "u_core.u_lane0.u_param_sync.return_params", "u_core.u_lane0.u_param_sync.return_toggle", "u_core.u_lane0.u_reset_bridge.afe_soft_reset", "u_core.u_lane0.u_reset_bridge.request_core", "u_core.u_lane0.u_sync.frame_locked", "u_core.u_lane1.u_formatter.underflow_toggle", "u_core.u_lane1.u_input_fifo.rd_pointer_gray", "u_core.u_lane1.u_input_fifo.wr_pointer_gray", "u_core.u_lane1.u_output_fifo.rd_pointer_gray", "u_core.u_lane1.u_output_fifo.wr_pointer_gray", "u_core.u_lane1.u_param_sync.acknowledge_toggle", "u_core.u_lane1.u_param_sync.request_toggle", "u_core.u_lane1.u_param_sync.return_acknowledge_toggle", "u_core.u_lane1.u_param_sync.return_params", "u_core.u_lane1.u_param_sync.return_toggle", "u_core.u_lane1.u_reset_bridge.afe_soft_reset", "u_core.u_lane1.u_reset_bridge.request_core", "u_core.u_lane1.u_sync.frame_locked"]
+from = ["u_core.u_lane0.u_formatter.underflow_toggle", "u_core.u_lane0.u_input_fifo.rd_pointer_gray", "u_core.u_lane0.u_input_fifo.wr_pointer_gray", "u_core.u_lane0.u_output_fifo.rd_pointer_gray", "u_core.u_lane0.u_output_fifo.wr_pointer_gray", "u_core.u_lane0.u_param_sync.acknowledge_toggle", "u_core.u_lane0.u_param_sync.request_toggle", "u_core.u_lane0.u_param_sync.return_acknowledge_toggle", "u_core.u_lane0.u_param_sync.return_toggle", "u_core.u_lane0.u_reset_bridge.afe_soft_reset", "u_core.u_lane0.u_reset_bridge.request_core", "u_core.u_lane0.u_sync.frame_locked", "u_core.u_lane0.u_sync.sync_lost_toggle", "u_core.u_lane1.u_formatter.underflow_toggle", "u_core.u_lane1.u_input_fifo.rd_pointer_gray", "u_core.u_lane1.u_input_fifo.wr_pointer_gray", "u_core.u_lane1.u_output_fifo.rd_pointer_gray", "u_core.u_lane1.u_output_fifo.wr_pointer_gray", "u_core.u_lane1.u_param_sync.acknowledge_toggle", "u_core.u_lane1.u_param_sync.request_toggle", "u_core.u_lane1.u_param_sync.return_acknowledge_toggle", "u_core.u_lane1.u_param_sync.return_toggle", "u_core.u_lane1.u_reset_bridge.afe_soft_reset", "u_core.u_lane1.u_reset_bridge.request_core", "u_core.u_lane1.u_sync.frame_locked", "u_core.u_lane1.u_sync.sync_lost_toggle"]
 reason = "Gray-coded FIFO pointers, handshake toggles and frame-rate levels, each into its own two-flop synchroniser (specification, clocks and resets)"
 
 [[crossing]]
@@ -87,6 +87,12 @@ scheme = "qualified"
 from = ["u_core.u_lane0.u_param_sync.sent_params", "u_core.u_lane1.u_param_sync.sent_params"]
 to = ["u_core.u_lane0.u_param_sync.newest_params", "u_core.u_lane1.u_param_sync.newest_params"]
 reason = "the parameter set is held in the core domain while its request toggle crosses, and is taken into the AFE domain only on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_lane0.u_param_sync.return_params", "u_core.u_lane1.u_param_sync.return_params"]
+to = ["u_core.u_lane0.u_param_sync.received_params", "u_core.u_lane1.u_param_sync.received_params"]
+reason = "the applied parameter set is held in the AFE domain while its return toggle crosses, and is taken into the core domain only on the synchronised toggle"
 
 [[crossing]]
 scheme = "qualified"
@@ -142,3 +148,11 @@ output_ns = [0.0, 2.0]
 name = "scan_en"
 modes = ["shift"]
 input_ns = [4.0, 6.0]
+
+# Benches of the sync-lost bits
+[[extra_bench]]
+top = "sync_lost_tb"
+files = ["tb/spi_host.sv", "tb/sdram_model.sv", "tb/pin_checker.sv", "tb/sync_lost_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=lanes +afe_ns=13.468", "+test=lanes +afe_ns=8.333", "+test=race +lane=0 +afe_ns=8.333",
+            "+test=race +lane=1 +afe_ns=13.468", "+test=resets +afe_ns=13.468"]

@@ -99,7 +99,7 @@ reason = "every signal pad drives or receives a board load of 5 to 10 pF, above 
 # reset handshakes, the sync-lost toggles, and levels that change at most once a frame.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_lane0.u_formatter.underflow_toggle", "u_core.u_lane0.u_input_fifo.rd_pointer_gray", "u_core.u_lane0.u_input_fifo.wr_pointer_gray", "u_core.u_lane0.u_output_fifo.rd_pointer_gray", "u_core.u_lane0.u_output_fifo.wr_pointer_gray", "u_core.u_lane0.u_param_sync.acknowledge_toggle", "u_core.u_lane0.u_param_sync.request_toggle", "u_core.u_lane0.u_param_sync.return_acknowledge_toggle", "u_core.u_lane0.u_param_sync.return_params", "u_core.u_lane0.u_param_sync.return_toggle", "u_core.u_lane0.u_reset_bridge.afe_soft_reset", "u_core.u_lane0.u_reset_bridge.request_core", "u_core.u_lane0.u_sync.frame_locked", "u_core.u_lane0.u_sync.sync_lost_toggle", "u_core.u_lane1.u_formatter.underflow_toggle", "u_core.u_lane1.u_input_fifo.rd_pointer_gray", "u_core.u_lane1.u_input_fifo.wr_pointer_gray", "u_core.u_lane1.u_output_fifo.rd_pointer_gray", "u_core.u_lane1.u_output_fifo.wr_pointer_gray", "u_core.u_lane1.u_param_sync.acknowledge_toggle", "u_core.u_lane1.u_param_sync.request_toggle", "u_core.u_lane1.u_param_sync.return_acknowledge_toggle", "u_core.u_lane1.u_param_sync.return_params", "u_core.u_lane1.u_param_sync.return_toggle", "u_core.u_lane1.u_reset_bridge.afe_soft_reset", "u_core.u_lane1.u_reset_bridge.request_core", "u_core.u_lane1.u_sync.frame_locked", "u_core.u_lane1.u_sync.sync_lost_toggle"]
+from = ["u_core.u_lane0.u_formatter.underflow_toggle", "u_core.u_lane0.u_input_fifo.rd_pointer_gray", "u_core.u_lane0.u_input_fifo.wr_pointer_gray", "u_core.u_lane0.u_output_fifo.rd_pointer_gray", "u_core.u_lane0.u_output_fifo.wr_pointer_gray", "u_core.u_lane0.u_param_sync.acknowledge_toggle", "u_core.u_lane0.u_param_sync.request_toggle", "u_core.u_lane0.u_param_sync.return_acknowledge_toggle", "u_core.u_lane0.u_param_sync.return_toggle", "u_core.u_lane0.u_reset_bridge.afe_soft_reset", "u_core.u_lane0.u_reset_bridge.request_core", "u_core.u_lane0.u_sync.frame_locked", "u_core.u_lane0.u_sync.sync_lost_toggle", "u_core.u_lane1.u_formatter.underflow_toggle", "u_core.u_lane1.u_input_fifo.rd_pointer_gray", "u_core.u_lane1.u_input_fifo.wr_pointer_gray", "u_core.u_lane1.u_output_fifo.rd_pointer_gray", "u_core.u_lane1.u_output_fifo.wr_pointer_gray", "u_core.u_lane1.u_param_sync.acknowledge_toggle", "u_core.u_lane1.u_param_sync.request_toggle", "u_core.u_lane1.u_param_sync.return_acknowledge_toggle", "u_core.u_lane1.u_param_sync.return_toggle", "u_core.u_lane1.u_reset_bridge.afe_soft_reset", "u_core.u_lane1.u_reset_bridge.request_core", "u_core.u_lane1.u_sync.frame_locked", "u_core.u_lane1.u_sync.sync_lost_toggle"]
 reason = "Gray-coded FIFO pointers, handshake toggles and frame-rate levels, each into its own two-flop synchroniser (specification, clocks and resets)"
 
 [[crossing]]
@@ -119,6 +119,12 @@ scheme = "qualified"
 from = ["u_core.u_lane0.u_param_sync.sent_params", "u_core.u_lane1.u_param_sync.sent_params"]
 to = ["u_core.u_lane0.u_param_sync.newest_params", "u_core.u_lane1.u_param_sync.newest_params"]
 reason = "the parameter set is held in the core domain while its request toggle crosses, and is taken into the AFE domain only on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_lane0.u_param_sync.return_params", "u_core.u_lane1.u_param_sync.return_params"]
+to = ["u_core.u_lane0.u_param_sync.received_params", "u_core.u_lane1.u_param_sync.received_params"]
+reason = "the applied parameter set is held in the AFE domain while its return toggle crosses, and is taken into the core domain only on the synchronised toggle"
 
 [[crossing]]
 scheme = "qualified"

@@ -21,6 +21,9 @@ module kerala_tnr_tb;
   localparam logic [6:0] DROP_COUNT       = 7'h07;
   localparam logic [6:0] LATE_COUNT       = 7'h08;
 
+  localparam logic [15:0] LOST0 = 16'h4000;
+  localparam logic [15:0] LOST1 = 16'h8000;
+
   localparam logic [6:0] LINE_LENGTH       = 7'h00;
   localparam logic [6:0] ACTIVE_START      = 7'h01;
   localparam logic [6:0] ACTIVE_LENGTH     = 7'h02;
@@ -597,6 +600,16 @@ module kerala_tnr_tb;
     expect_register(STATUS, 16'h3000, 16'h0000, "no underflow");
   endtask
 
+  // A stream that ends leaves its lane at blank level in the middle of a
+  // frame, so both lanes lose sync
+  task automatic clear_lost_at_end();
+    expect_register(STATUS, LOST0 | LOST1, LOST0 | LOST1, "both lanes lost sync at the end of their streams");
+    write_register(STATUS, LOST0);
+    expect_register(STATUS, LOST0 | LOST1, LOST1, "lane 0 sync lost cleared by a write of 1, lane 1 kept");
+    write_register(STATUS, LOST1);
+    expect_register(STATUS, LOST0 | LOST1, 16'h0000, "lane 1 sync lost cleared by a write of 1");
+  endtask
+
   // Runs
   task automatic run_clean(input string name);
     load_case(name);
@@ -610,7 +623,7 @@ module kerala_tnr_tb;
     bring_up();
     start = $realtime;
     wait_line(0, 2, 3);
-    expect_register(STATUS, 16'h00F7, 16'h00A7, "ready, locked, the buffers of frame 1 valid");
+    expect_register(STATUS, 16'hC0F7, 16'h00A7, "ready, locked, the buffers of frame 1 valid, no sync lost");
     wait_streams_end();
     expect_lines(0, info[7] * info[8]);
     expect_lines(1, info[7] * info[9]);
@@ -618,6 +631,7 @@ module kerala_tnr_tb;
     $display("FIGURE workload_start_ns %0.0f", start);
     $display("FIGURE workload_end_ns %0.0f", $realtime);
     $display("FIGURE cycles %0d", core_cycles);
+    clear_lost_at_end();
   endtask
 
   task automatic run_burst();
@@ -647,6 +661,7 @@ module kerala_tnr_tb;
     expect_lines(1, info[7] * info[9]);
     expect_clean_counters();
     $display("FIGURE lane_samples_per_cycle %0.4f", per_cycle);
+    clear_lost_at_end();
   endtask
 
   task automatic run_still();
@@ -661,11 +676,12 @@ module kerala_tnr_tb;
   task automatic run_clean_loaded();
     bring_up();
     wait_line(0, 1, 0);
-    expect_register(STATUS, 16'h0007, 16'h0007, "ready and both lanes frame locked");
+    expect_register(STATUS, 16'hC007, 16'h0007, "ready and both lanes frame locked, no sync lost");
     wait_streams_end();
     expect_lines(0, info[7] * info[8]);
     expect_lines(1, info[7] * info[9]);
     expect_clean_counters();
+    clear_lost_at_end();
   endtask
 
   task automatic run_offset();
@@ -686,6 +702,7 @@ module kerala_tnr_tb;
     expect_lines(0, 4 * info[8]);
     expect_lines(1, 4 * info[9]);
     expect_clean_counters();
+    expect_register(STATUS, 16'hC006, 16'h0006, "both lanes locked through lines a sample longer or shorter, no sync lost");
     $display("largest latency over a line: lane 0 %0d, lane 1 %0d", u_video0.latency_max, u_video1.latency_max);
   endtask
 
@@ -737,7 +754,7 @@ module kerala_tnr_tb;
     wait_clocks(lane_register(0, LINE_LENGTH) + 80);
     u_video0.expect_freerun(lane_register(0, LINE_LENGTH), 2);
     wait_clocks(4 * lane_register(0, LINE_LENGTH));
-    expect_register(STATUS, 16'h0036, 16'h0004, "lane 0 unlocked with its frame buffers invalid, lane 1 locked");
+    expect_register(STATUS, 16'hC036, 16'h4004, "lane 0 unlocked and sync lost with its frame buffers invalid, lane 1 locked");
     u_video0.expect_freerun(0, 0);
     u_source0.start(u_source0.sample_of(6, 13));
 
@@ -746,7 +763,15 @@ module kerala_tnr_tb;
     abandon_frames();
     check_first_filtered(0, u_video0.first_chain_frame, ready_frame0);
     check_first_filtered(1, u_video1.first_chain_frame, ready_frame1);
-    expect_register(STATUS, 16'h0007, 16'h0007, "both lanes locked again");
+    expect_register(STATUS, 16'hC007, 16'h4007, "both lanes locked again, lane 0 sync lost kept");
+    write_register(STATUS, LOST1);
+    expect_register(STATUS, 16'hC007, 16'h4007, "lane 0 sync lost after a write of 1 to lane 1's bit");
+    write_register(STATUS, LOST0);
+    expect_register(STATUS, 16'hC007, 16'h0007, "lane 0 sync lost cleared by a write of 1");
+
+    // A later soft reset does not raise the cleared loss again
+    write_register(CONTROL, 16'h0001);
+    expect_register(STATUS, LOST0 | LOST1, 16'h0000, "no sync lost from a soft reset after a cleared loss");
   endtask
 
   task automatic check_first_filtered(input int lane, input int first, input int ready_frame);
@@ -815,7 +840,7 @@ module kerala_tnr_tb;
     if (done - start < 30000.0 || done - start > 56000.0) begin
       report($sformatf("BIST took %0.1f us, not about 43 us", (done - start) / 1000.0));
     end
-    expect_register(STATUS, 16'h0F00, 16'h0200, "BIST done without failure, the earlier refusal cleared");
+    expect_register(STATUS, 16'hCF00, 16'h0200, "BIST done without failure, the earlier refusal cleared, no sync lost");
     expect_register(BIST_RESULT, 16'h03FF, 16'h0000, "every memory passes");
 
     wait_line(0, 4, 5);
@@ -834,6 +859,9 @@ module kerala_tnr_tb;
     read_status_on_edge(start_edge + BIST_CYCLES, status);
     if (status[11:8] != 4'b0010) begin
       report($sformatf("STATUS[11:8] %b when a second BIST run's length has passed, expected done alone", status[11:8]));
+    end
+    if (status[15:14] != 2'b00) begin
+      report($sformatf("sync lost %b after a soft reset and BIST of locked lanes", status[15:14]));
     end
     expect_register(BIST_RESULT, 16'h03FF, 16'h0000, "every memory passes again");
   endtask
@@ -925,6 +953,7 @@ module kerala_tnr_tb;
     if (counts[7:0] != 0) begin
       report($sformatf("lane 0 drop count %0d after its soft reset", counts[7:0]));
     end
+    expect_register(STATUS, LOST0 | LOST1, 16'h0000, "no sync lost after soft resets of locked lanes");
 
     // Lane 1 with its camera gone, which leaves the input at sync tip level
     u_video1.set_partial(3);
@@ -937,7 +966,7 @@ module kerala_tnr_tb;
     u_video1.expect_freerun(lane_register(1, LINE_LENGTH), 2);
     write_register(CONTROL, 16'h0000);
     wait_clocks(5 * lane_register(1, LINE_LENGTH));
-    expect_register(STATUS, 16'h00C6, 16'h0002, "lane 1 unlocked with its frame buffers invalid, lane 0 locked");
+    expect_register(STATUS, 16'hC0C6, 16'h8002, "lane 1 unlocked and sync lost with its frame buffers invalid, lane 0 locked");
     read_register(LATE_COUNT, counts);
     if (counts[15:8] != 0) begin
       report($sformatf("lane 1 late count %0d after its soft reset", counts[15:8]));
@@ -961,6 +990,10 @@ module kerala_tnr_tb;
       report($sformatf("lane 1 checked %0d lines after its restart", u_video1.lines_done));
     end
     expect_register(STATUS, 16'h3000, 16'h0000, "no underflow");
+
+    // Lane 1's loss, kept through its soft reset and relock and through the
+    // write of 1 to the underflow bits, and lane 0's at the end of its stream
+    clear_lost_at_end();
   endtask
 
   task automatic run_resets();
@@ -983,7 +1016,7 @@ module kerala_tnr_tb;
     @(posedge clk_core);
     #0.5;
     expect_register(CHIP_ID, 16'hFFFF, 16'h4B54, "CHIP_ID in the first cycle after reset");
-    expect_register(STATUS, 16'h3FF7, 16'h0000, "STATUS after reset");
+    expect_register(STATUS, 16'hFFF7, 16'h0000, "STATUS after reset");
     check_register_map("reset value");
 
     // rst_n across each cycle of a parameter handshake into the AFE domain
@@ -1039,6 +1072,17 @@ module kerala_tnr_tb;
     expect_lines(0, 3 * info[8]);
     expect_lines(1, 3 * info[9]);
     expect_clean_counters();
+
+    // Both cameras gone, then rst_n
+    expect_register(STATUS, 16'hC006, 16'h0006, "both lanes locked, no sync lost from the soft resets");
+    u_source0.stop();
+    u_source1.stop();
+    wait_clocks(2 * lane_register(0, LINE_LENGTH));
+    expect_register(STATUS, 16'hC006, LOST0 | LOST1, "both lanes lost sync with their cameras gone");
+    assert_reset(100.0);
+    @(posedge clk_core);
+    #0.5;
+    expect_register(STATUS, 16'hFFFF, 16'h0000, "STATUS in the first access after rst_n");
   endtask
 
   // Refresh every few SDRAM cycles leaves too little bandwidth for the
@@ -1073,6 +1117,7 @@ module kerala_tnr_tb;
 
     check_cut_frame_cancel();
     check_late_saturation();
+    clear_lost_at_end();
   endtask
 
   // With a refresh owed every second SDRAM cycle no stream is served, so each
@@ -1242,6 +1287,7 @@ module kerala_tnr_tb;
     abandon_frames();
     expect_clean_counters();
     check_register_map("register value");
+    expect_register(STATUS, LOST0 | LOST1, 16'h0000, "no sync lost from changes of frame height or line length");
   endtask
 
   initial begin
