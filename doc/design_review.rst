@@ -371,7 +371,7 @@ test or run that covers it. Testbench runs are named by their plusargs
      - ``sync_lost_tb`` ``test=lanes,afe_ns=8.333`` and
        ``test=race,lane=0,afe_ns=8.333``; ``test=burst``
    * - L12
-     - ``afe_clk`` at its slowest, 74.25 MHz, against the five-cycle bound.
+     - ``afe_clk`` at 74.25 MHz, its signed-off rate, against the five-cycle bound.
      - none
      - None needed. The toggle flips on the edge that ends frame lock, and the bound
        keeps one cycle of margin.

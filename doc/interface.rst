@@ -18,7 +18,9 @@ Pin                 Dir    Side    Function
                                    ``afe0_d[7:0]`` are scan inputs 0 to 7
 ``afe1_d[9:0]``     in     W       lane 1 samples; ``afe1_d[7:0]`` scan inputs
                                    8 to 15
-``afe_clk``         in     W       sample clock, 74.25 MHz (up to 120 MHz)
+``afe_clk``         in     W       sample clock, 74.25 MHz, never faster than
+                                   ``clk_core``. Pins and AFE-side logic are
+                                   signed off at 74.25 MHz
 ``sdram_dq[15:0]``  inout  N       SDRAM data
 ``sdram_dqm[1:0]``  out    N       SDRAM data masks, high until the mode
                                    register is loaded, then low
@@ -47,20 +49,22 @@ Pin                 Dir    Side    Function
 SPI
 ---
 
-A frame starts when ``spi_cs_n`` falls and holds 24 bits, most significant
-first, sampled on rising ``spi_sclk``: a read bit (1 for read), a 7-bit address
-and 16 data bits. In a read the chip drives the register's value on
-``spi_miso`` during the 16 data bits, each bit changing after a falling edge of
-``spi_sclk``. A write takes effect after the 24th rising edge. A frame cut short
-by ``spi_cs_n`` rising is discarded. ``spi_cs_n`` stays high for at least
-200 ns between frames.
+A frame starts at a fall of ``spi_cs_n`` after ``rst_n`` has ended and holds
+24 bits, most significant first, sampled on rising ``spi_sclk``: a read bit (1
+for read), a 7-bit address and 16 data bits. In a read the chip drives the
+register's value on ``spi_miso`` during the 16 data bits, each bit changing
+after a falling edge of ``spi_sclk``. A write takes effect after the 24th
+rising edge. A frame cut short by ``spi_cs_n`` rising is discarded. A frame
+that ``rst_n`` met, or whose fall came during ``rst_n``, is ignored until
+``spi_cs_n`` rises. ``spi_cs_n`` stays high for at least 200 ns between
+frames.
 
 Registers
 ---------
 
 Registers are 16 bits wide. Unused bits read 0 and ignore writes. Lane
 registers sit at ``0x20`` for lane 0 and ``0x40`` for lane 1 plus the offset
-given. Reads of unlisted addresses return 0.
+given. Reads of write-only registers and of unlisted addresses return 0.
 
 Global registers
 ^^^^^^^^^^^^^^^^
@@ -108,14 +112,15 @@ with both lanes in soft reset, so its hold never ends frame lock itself, and a
 loss during the hold does not set the bit. A soft reset leaves the bit as it is, and never
 cancels or repeats a loss that is already on its way to the core clock.
 
-The loss is detected on ``afe_clk`` and the bit is held on the core clock. The
-bit is set three to five core cycles after the ``afe_clk`` edge that ends frame
-lock, while the lane's frame-locked bit falls one to three core cycles after
-that edge, so a read can show frame lock lost with the sync-lost bit still
-clear. The recorder should count a clear frame-locked bit as damage too. Every
-loss that ends frame lock sets the bit exactly once, at any ratio of
-``afe_clk`` (74.25 to 120 MHz) to the core clock, because two such losses of a
-lane are at least a line apart.
+The loss is detected on ``afe_clk`` and the bit is held on the core clock.
+Frame lock ends on the third rising ``afe_clk`` edge after the edge that
+captures the sample at position ``LINE_LENGTH + 64``. The bit is set three to
+five core cycles after the ``afe_clk`` edge that ends frame lock, while the
+lane's frame-locked bit falls one to three core cycles after that edge, so a
+read can show frame lock lost with the sync-lost bit still clear. The recorder
+should count a clear frame-locked bit as damage too. Every loss that ends frame
+lock sets the bit exactly once, with ``afe_clk`` at any rate up to that of the
+core clock, because two such losses of a lane are at least a line apart.
 
 A write to ``STATUS`` acts on the third core clock edge after the edge that
 first samples the 24th rising edge of ``spi_sclk``, which is three to five core

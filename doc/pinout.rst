@@ -196,8 +196,12 @@ SPI
 
 The SPI inputs are oversampled by ``clk_core`` through two-stage synchronizers,
 so the SPI master needs no phase relation to ``clk_core``, and ``spi_sclk`` runs
-at 5 MHz at most (mode 0). The 4.2 ns budget against ``clk_core`` only bounds
-the path to the first synchronizer stage.
+at 5 MHz at most (mode 0). ``spi_cs_n`` falls at least 50 ns before the first
+rising ``spi_sclk`` edge and rises at least 50 ns after the 24th. ``spi_sclk``
+stays high for at least 50 ns and low for at least 100 ns. The three pins are
+synchronized separately, so closer edges can lose an ``spi_sclk`` edge or
+shift a read word by one bit. The 4.2 ns budget against ``clk_core`` only
+bounds the path to the first synchronizer stage.
 
 ``spi_miso`` changes at most once per SPI bit, after a falling edge of
 ``spi_sclk``, and the testbench asserts that its register never changes on two

@@ -232,9 +232,8 @@ the two lanes if:
 
    H - ACTIVE_START >= (Ā + V + 8) x f_afe / 60 MHz
 
-A write-back has until the encoder starts line ``p + 2`` in the same half,
-about ``2H - 2A - ACTIVE_START`` sample clocks, which is longer than the read's
-window whenever the output bound ``H >= 2A + 8`` holds.
+A write-back has until the lane's next write-back request, about one line
+after its own, which is longer than the read's window.
 
 **720p30** (``f_afe`` = 74.25 MHz, ``A`` = 1280, ``H`` = 3300,
 ``ACTIVE_START`` = 360). The output bound needs 2568. The throughput rule needs
@@ -243,7 +242,9 @@ against ``(1280 + 32 + 8) x 1.2375 = 1634``. The output bound binds, with a
 wide margin on the SDRAM. The 720p30 testbench run (both lanes in step) left
 at least 3345 core cycles of slack on each read.
 
-**Burst run** (``f_afe`` = 120 MHz, ``A`` = 1280). The output bound needs
+**Burst run** (``f_afe`` = 120 MHz, ``A`` = 1280). This is a simulation of
+the logic with ``afe_clk`` equal to ``clk_core``, because the pins and the
+AFE-side logic are signed off at 74.25 MHz only. The output bound needs
 2568 and the throughput rule ``(1280 + 32) x 2 = 2624``, which binds. The read
 window needs ``H >= ACTIVE_START + 2640``, which binds as soon as
 ``ACTIVE_START`` is above zero. We ran 40 to 60 lines of both lanes in step,
@@ -264,10 +265,11 @@ tightest case we found, because both write-backs are requested just before
 both reads of the next line. The burst run should therefore use
 ``H >= ACTIVE_START + 2640`` with ``A = 1280``.
 
-**Lanes that differ** (``A0`` = 1280, ``A1`` = 640, ``f_afe`` = 120 MHz).
-``Ā = 960`` gives a throughput need of ``(960 + 32) x 2 = 1984``, so lane 0's
-output bound of 2568 binds. At ``H`` = 2568 with ``ACTIVE_START`` = 360 the
-testbench saw no late read and no dropped write-back in five phase offsets.
+**Lanes that differ** (``A0`` = 1280, ``A1`` = 640, ``f_afe`` = 120 MHz, a
+simulation of the logic like the burst run). ``Ā = 960`` gives a throughput
+need of ``(960 + 32) x 2 = 1984``, so lane 0's output bound of 2568 binds. At
+``H`` = 2568 with ``ACTIVE_START`` = 360 the testbench saw no late read and no
+dropped write-back in five phase offsets.
 
 Serving reference reads ahead of queued write-backs would shorten a read's
 worst wait to about three quarters of a line, and the throughput rule alone

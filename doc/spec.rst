@@ -275,13 +275,13 @@ chroma edge after the 1st or 3rd sample                    3/4 of the edge + 4.5
 =========================================================  ======================
 
 A luma step inside a block is followed at most 8 codes per pixel upward and 16
-downward, so a step of 16, 32 or 128 codes upward leaves 6, 22 or 118 codes of
-error. Such a block reads as motion and is not filtered, which is the safe
-outcome. The motion thresholds (2 for Y and 4 for chroma by default) and the
-filter's correction limits are set from the table, which keeps the recursive
-filter from holding a codec error in a still picture. Note that chroma that
-varies inside a block (fine colour detail) also reads as motion, so such
-pictures get little chroma noise reduction.
+downward, so a step of 16, 32 or 128 codes upward leaves 6 to 9, 22 to 25 or
+118 to 121 codes of error. Such a block reads as motion and is not filtered,
+which is the safe outcome. The motion thresholds (2 for Y and 4 for chroma by
+default) and the filter's correction limits are set from the table, which
+keeps the recursive filter from holding a codec error in a still picture.
+Note that chroma that varies inside a block (fine colour detail) also reads as
+motion, so such pictures get little chroma noise reduction.
 
 Reference storage
 -----------------
@@ -343,8 +343,9 @@ which keeps a codec error from building up in a still picture. The motion
 thresholds should be set at or above the codec's bound for the content (2 for Y
 and 4 for chroma by default), so that codec error alone does not read as
 motion. A line without a reference, or with ``TNR_ENABLE`` clear, passes
-``Y``, ``Cb`` and ``Cr`` through unchanged. The encoder always codes the output
-pixels, filtered or not.
+``Y``, ``Cb`` and ``Cr`` through unchanged. ``TNR_ENABLE`` changes only the
+output. Reference reads, late counts and write-backs go on as with it set. The
+encoder always codes the output pixels, filtered or not.
 
 Line schedule of a lane
 -----------------------
@@ -367,10 +368,12 @@ filtered. At the first active sample of line 0
 the lane decides whether the frame is filtered.
 
 When the encoder has written the last block of line ``p`` it requests the
-write-back of that line from write buffer half ``p mod 2``. When the encoder is
-about to write the first block of line ``p + 2`` into the same half and the
-write-back of line ``p`` is still unfinished, that write-back is cancelled and
-counted as dropped. A dropped write-back clears the valid bit of its buffer.
+write-back of that line from write buffer half ``p mod 2``. The lane's next
+write-back request supersedes an unfinished one, which is counted as dropped.
+When the encoder is about to write the first block of line ``p + 2`` into the
+same half and the write-back of line ``p`` is still unfinished, that
+write-back is cancelled and counted as dropped. A dropped write-back clears
+the valid bit of its buffer.
 
 SDRAM scheduler
 ---------------
@@ -444,9 +447,9 @@ starts at a line reference. While the lane is out of soft reset and the detector
 is frame locked, the line reference is the detector's line start, so the output
 follows the camera and absorbs small differences in line length in the
 horizontal blanking. Otherwise the formatter free-runs and makes its own line
-reference every ``LINE_LENGTH`` clocks. A line reference that arrives while the
-formatter is still sending an active line or its EAV is ignored, and the
-formatter relocks at the next one.
+reference every ``LINE_LENGTH`` clocks. A line reference whose SAV would fall
+while the formatter is still sending a line, from its SAV to the end of its
+EAV, is ignored, and the formatter relocks at the next one.
 
 Relative to the line reference of input line ``m`` the formatter sends SAV, then
 ``2 x ACTIVE_LENGTH`` bytes of line ``m - 1``, then EAV, then blanking bytes
@@ -470,8 +473,9 @@ XY        ``1 F V H P3 P2 P1 P0``, P3 = V^H, P2 = F^H, P1 = F^V, P0 = F^V^H
 At SAV of an active line the formatter discards FIFO entries until one with the
 first-pixel flag is at the head. If the FIFO runs empty during an active line,
 the rest of the line is sent as ``80 10`` and the lane's underflow status is
-set. During ``rst_n`` every ``vout*_d`` pin is ``8'h10`` and every ``vout*_clk``
-pin is low.
+set. A soft reset during an output line sends the rest of it as ``80 10`` and
+does not set the underflow bit. During ``rst_n`` every ``vout*_d`` pin is
+``8'h10`` and every ``vout*_clk`` pin is low.
 
 Configuration
 -------------
@@ -483,15 +487,19 @@ BIST registers act at once. A lane's picture parameters have shadow copies.
   ``FIRST_ACTIVE_LINE``, ``ACTIVE_LINES``, ``BURST_START``, ``BURST_LENGTH``,
   ``SYNC_THRESHOLD``, ``HSYNC_MIN``, ``VSYNC_MIN``) are carried into the AFE
   clock domain as one complete set through a request and acknowledge handshake.
-  The detector applies the newest complete set at a vertical sync, and the
-  formatter at its next line reference. While the lane is in soft reset or not
-  frame locked, both apply it at the formatter's next line reference. When the
-  applied set differs from the one before, the next frame start carries the
+  The detector applies the newest complete set at a vertical sync. The
+  formatter applies it at the line reference of the line that the vertical
+  sync starts. While the lane is frame locked, the line sent from that
+  reference keeps the previous active length, because it carries the previous
+  frame's last line. While the lane is in soft reset or not frame locked, both
+  apply the set at the formatter's next line reference. When the applied set
+  differs from the one before, the next frame start carries the
   geometry-changed flag, which clears the lane's valid bits.
 * Core-side parameters (all other lane registers) are loaded into their shadow
   copies at the lane's frame start in the core domain, or at once while the lane
-  is in soft reset. A register written in the same core cycle as a shadow load
-  reaches the shadow at the next load.
+  is in soft reset. Each line is processed with the core-side set loaded at
+  its own frame's start. A register written in the same core cycle as a
+  shadow load reaches the shadow at the next load.
 
 ``STATUS`` has four sticky bits, an underflow bit and a sync-lost bit for each
 lane. The sync-lost bits (``STATUS[14]`` for lane 0 and ``STATUS[15]`` for
@@ -587,10 +595,13 @@ requests are served in order of arrival, a read can wait behind both
 write-backs, and it has only the part of the line after ``ACTIVE_START`` to
 complete. At 720p30 the first bound binds. The output needs lines of 2568
 sample clocks (they have 3300), the SDRAM schedule needs 1624, and the read
-window of 2940 sample clocks needs 1634 (``sdram_schedule.rst``). In the burst
-run, with ``f_afe`` at 120 MHz, ``A = 1280`` and lines of 2720 sample clocks
-(1360 SDRAM cycles, ``V = 32``), the SDRAM bounds bind: ``H >= 2624`` and
-``H - ACTIVE_START >= 2640``. The small test frames (``A = 64``, ``H = 200``) have ``V = 16`` and meet all three.
+window of 2940 sample clocks needs 1634 (``sdram_schedule.rst``). The burst
+run is a simulation of the logic with ``afe_clk`` equal to ``clk_core``
+(``f_afe`` at 120 MHz), because the pins and the AFE-side logic are signed off
+at 74.25 MHz only. With ``A = 1280`` and lines of 2720 sample clocks (1360
+SDRAM cycles, ``V = 32``) the SDRAM bounds bind there: ``H >= 2624`` and
+``H - ACTIVE_START >= 2640``. The small test frames (``A = 64``, ``H = 200``)
+have ``V = 16`` and meet all three.
 
 The second bound assumes that the lines of both lanes last about the same
 time, as they do when both cameras run the same standard. Lanes of different

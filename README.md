@@ -117,7 +117,7 @@ part of `make signoff`) on E1 with F10's parasitics.
 | Static IR, shift power x1.25 | 24 mV per rail | 6.03 mV VDD, 4.55 mV VSS | own |
 | Workload power | no limit; drives the IR check | 119.4 mW | F10 |
 | TM2.bR spacing | 5 um over 50 um | no violation | own |
-| Lane throughput | one sample per core cycle | 1.000 samples per cycle | F10 (bench) |
+| Lane throughput | one sample per core cycle | 1.000 samples per cycle, in a simulation of the logic with `afe_clk` equal to `clk_core` (burst run) | F10 (bench) |
 | Latency over one line | 96 sample clocks | 80 sample clocks over one line | F10 (bench) |
 | Gate simulation, final netlist | every run from random starts | 24 of 24 | F10 |
 | ECO: start cells moved, removed, added | 0, at most 32, 100 to 200 (specification, section Release 1.2 ECO) | 0, 32, 133; pins, pin order and outline unchanged | F10 (frozen, goals) |
