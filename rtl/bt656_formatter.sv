@@ -43,8 +43,11 @@ module bt656_formatter
   logic        own_reference;
   logic [12:0] since_reference;
   logic        reference_blank_seen;
+  logic        reference_locked_seen;
   logic        load;
   logic        load_blank;
+  logic        load_locked;
+  logic [10:0] line_active_length;
   logic [12:0] line_length_limit;
   logic [10:0] previous_active_length;
 
@@ -86,27 +89,33 @@ module bt656_formatter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      since_reference      <= '0;
-      own_reference        <= 1'b0;
-      line_reference       <= 1'b0;
-      reference_blank_seen <= 1'b1;
-      load                 <= 1'b0;
-      load_blank           <= 1'b1;
+      since_reference       <= '0;
+      own_reference         <= 1'b0;
+      line_reference        <= 1'b0;
+      reference_blank_seen  <= 1'b1;
+      reference_locked_seen <= 1'b0;
+      load                  <= 1'b0;
+      load_blank            <= 1'b1;
+      load_locked           <= 1'b0;
     end else begin
-      since_reference      <= reference ? '0 : (&since_reference) ? since_reference : since_reference + 1'b1;
-      own_reference        <= !locked_mode && !reference && since_reference >= line_length_limit;
-      line_reference       <= reference;
-      reference_blank_seen <= reference_blank;
-      load                 <= line_reference;
-      load_blank           <= reference_blank_seen;
+      since_reference       <= reference ? '0 : (&since_reference) ? since_reference : since_reference + 1'b1;
+      own_reference         <= !locked_mode && !reference && since_reference >= line_length_limit;
+      line_reference        <= reference;
+      reference_blank_seen  <= reference_blank;
+      reference_locked_seen <= locked_mode;
+      load                  <= line_reference;
+      load_blank            <= reference_blank_seen;
+      load_locked           <= reference_locked_seen;
     end
   end
 
   // The detector applies a new set on line_reference, so the formatter loads
-  // one clock later. The pixel count is the one of the line before, because
-  // this line sends that line's pixels.
-  assign sav_count     = 13'(active_start) + SAV_DELAY;
-  assign new_last_byte = {previous_active_length, 1'b0} - 12'd1;
+  // one clock later. A locked line keeps the pixel count of the line before,
+  // whose pixels it sends. A free-running line carries no pixels and takes the
+  // new count at once, which makes the whole set act at one reference.
+  assign sav_count          = 13'(active_start) + SAV_DELAY;
+  assign line_active_length = load_locked ? previous_active_length : active_length;
+  assign new_last_byte      = {line_active_length, 1'b0} - 12'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

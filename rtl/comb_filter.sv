@@ -7,6 +7,7 @@ module comb_filter (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               soft_reset,
+  input  logic               frame_locked,
 
   input  logic               in_valid,
   input  logic [15:0]        in_entry,
@@ -125,8 +126,8 @@ module comb_filter (
     .clk           (clk),
     .rst_n         (rst_n),
     .soft_reset    (soft_reset),
+    .frame_locked  (frame_locked),
     .line_start    (line_start),
-    .frame_start   (frame_start),
     .line_closed   (line_closed),
     .closed_line   (closed_line),
     .closed_last   (closed_last),

@@ -8,10 +8,10 @@ module line_memory_reader (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        soft_reset,
+  input  logic        frame_locked,
 
   // Writer events
   input  logic        line_start,
-  input  logic        frame_start,
   input  logic        line_closed,
   input  logic [9:0]  closed_line,
   input  logic        closed_last,
@@ -104,7 +104,10 @@ module line_memory_reader (
     endcase
   endfunction
 
-  assign abort = soft_reset || frame_start;
+  // A frame start lets the last lines of the frame before finish. Lines still
+  // held when frame lock is lost are dropped, so none of them reaches the next
+  // locked frame.
+  assign abort = soft_reset || !frame_locked;
   assign start = pending_valid && !busy && !abort;
 
   // Neighbour slots, mirrored at the first and last active line

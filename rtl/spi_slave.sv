@@ -18,7 +18,10 @@ module spi_slave (
 
   logic        sclk_sync;
   logic        cs_n_sync;
+  logic        cs_n_last;
   logic        mosi_sync;
+  logic        idle_seen_q;
+  logic        selected;
   logic        sclk_last_q;
   logic        sclk_rise;
   logic        sclk_fall;
@@ -42,19 +45,41 @@ module spi_slave (
     .q     (sclk_sync)
   );
 
-  sync_cell #(.RESET_VALUE(1'b1)) u_cs_n_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (spi_cs_n),
-    .q     (cs_n_sync)
-  );
-
   sync_cell u_mosi_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (spi_mosi),
     .q     (mosi_sync)
   );
+
+  // The chip select synchronizer and the flop after it have no reset, so they
+  // sample the pin through rst_n. The core reset ends two clocks after the pin,
+  // and in the first cycle after it cs_n_last still holds the pin as sampled on
+  // the last clock of rst_n.
+  sync_cell u_cs_n_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (spi_cs_n),
+    .q     (cs_n_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    cs_n_last <= cs_n_sync;
+  end
+
+  // Frame select
+  // A frame counts only once spi_cs_n has been seen high, from the last clock
+  // of rst_n on. A frame that rst_n cut or that began during rst_n is ignored
+  // until spi_cs_n rises.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_seen_q <= 1'b0;
+    end else if (cs_n_last) begin
+      idle_seen_q <= 1'b1;
+    end
+  end
+
+  assign selected = !cs_n_sync && idle_seen_q;
 
   // Clock edges
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,8 +90,8 @@ module spi_slave (
     end
   end
 
-  assign sclk_rise = !cs_n_sync && sclk_sync && !sclk_last_q;
-  assign sclk_fall = !cs_n_sync && !sclk_sync && sclk_last_q;
+  assign sclk_rise = selected && sclk_sync && !sclk_last_q;
+  assign sclk_fall = selected && !sclk_sync && sclk_last_q;
 
   // Frame shift register
   assign header_done = sclk_rise && (bit_count_q == 5'd7);
@@ -76,7 +101,7 @@ module spi_slave (
     if (!rst_n) begin
       bit_count_q <= 5'd0;
       frame_q     <= '0;
-    end else if (cs_n_sync) begin
+    end else if (!selected) begin
       bit_count_q <= 5'd0;
     end else if (sclk_rise && (bit_count_q != 5'd24)) begin
       bit_count_q <= bit_count_q + 5'd1;
@@ -114,7 +139,7 @@ module spi_slave (
     if (!rst_n) begin
       read_shift_q <= '0;
       miso_next_q  <= 1'b0;
-    end else if (cs_n_sync) begin
+    end else if (!selected) begin
       miso_next_q <= 1'b0;
     end else if (read_wait_q) begin
       read_shift_q <= reg_read_data;

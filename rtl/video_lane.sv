@@ -83,6 +83,7 @@ module video_lane
   afe_params_t detector_params;
   logic        detector_params_changed;
   afe_params_t applied_params_core;
+  logic        writer_frame_start;
   logic [15:0] afe_entry;
   logic        afe_entry_valid;
   logic        afe_line_start;
@@ -116,7 +117,7 @@ module video_lane
     .clk_core                (clk_front),
     .rst_core_n              (rst_core_n),
     .core_soft_reset         (core_soft_reset),
-    .frame_start             (frame_start),
+    .frame_start             (writer_frame_start),
     .live_params             (afe_params),
     .applied_params_core     (applied_params_core),
     .clk_afe                 (clk_afe),
@@ -165,7 +166,26 @@ module video_lane
     .rd_valid      (input_valid)
   );
 
+  // The shadow registers load as the frame start entry leaves the FIFO, in the
+  // cycle in which the burst phase takes it in, so line 0 is measured with the
+  // new set from its first sample.
+  assign frame_start = input_valid && input_entry[13];
+
+  // Frame lock
+  logic locked_synced;
+
+  sync_cell u_locked_sync (
+    .clk   (clk_back),
+    .rst_n (rst_core_n),
+    .d     (afe_frame_locked),
+    .q     (locked_synced)
+  );
+
+  assign frame_locked = locked_synced;
+
   // Comb, burst phase and demodulator
+  core_params_t       line_params;
+  logic [11:0]        line_active_start;
   logic               issue_enable;
   logic               geometry_changed;
   logic               active_line_start;
@@ -188,13 +208,14 @@ module video_lane
     .clk               (clk_front),
     .rst_n             (rst_core_n),
     .soft_reset        (core_soft_reset),
+    .frame_locked      (locked_synced),
     .in_valid          (input_valid),
     .in_entry          (input_entry),
-    .comb_threshold    (core_params.comb_threshold),
+    .comb_threshold    (line_params.comb_threshold),
     .issue_enable      (issue_enable),
     .bist_bus          (bist_bus),
     .line_start        (),
-    .frame_start       (frame_start),
+    .frame_start       (writer_frame_start),
     .geometry_changed  (geometry_changed),
     .active_line_start (active_line_start),
     .active_line       (active_line),
@@ -227,6 +248,21 @@ module video_lane
     .beta              (beta)
   );
 
+  // Parameters of the lines in processing
+  // The last lines of a frame are still processed after the next frame start,
+  // so everything behind the line memory changes to the new frame's set only at
+  // the first active sample of its line 0. The frames' non-active lines keep the
+  // two apart, and the demodulator's start phase settles in that time.
+  always_ff @(posedge clk_front or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      line_params       <= '0;
+      line_active_start <= '0;
+    end else if (core_soft_reset || (active_line_start && active_line == 10'd0)) begin
+      line_params       <= core_params;
+      line_active_start <= applied_params_core.active_start;
+    end
+  end
+
   logic        pix_valid;
   logic [10:0] pix_x;
   logic        pix_first;
@@ -247,12 +283,12 @@ module video_lane
     .comb_slot     (comb_slot),
     .beta_slot     (beta_slot),
     .beta          (beta),
-    .blank_level   (core_params.blank_level),
-    .luma_gain     (core_params.luma_gain),
-    .chroma_gain   (core_params.chroma_gain),
-    .nco_increment (core_params.nco_increment),
-    .hue           (core_params.hue),
-    .active_start  (applied_params_core.active_start),
+    .blank_level   (line_params.blank_level),
+    .luma_gain     (line_params.luma_gain),
+    .chroma_gain   (line_params.chroma_gain),
+    .nco_increment (line_params.nco_increment),
+    .hue           (line_params.hue),
+    .active_start  (line_active_start),
     .pix_valid     (pix_valid),
     .pix_x         (pix_x),
     .pix_first     (pix_first),
@@ -263,7 +299,6 @@ module video_lane
   );
 
   // Line schedule
-  logic        locked_synced;
   logic        line_push;
   logic        line_has_reference;
   logic        line_first;
@@ -275,20 +310,11 @@ module video_lane
   logic        encode_line_done;
   logic        encode_half;
 
-  sync_cell u_locked_sync (
-    .clk   (clk_back),
-    .rst_n (rst_core_n),
-    .d     (afe_frame_locked),
-    .q     (locked_synced)
-  );
-
-  assign frame_locked = locked_synced;
-
   lane_control u_control (
     .clk                 (clk_back),
     .rst_n               (rst_core_n),
     .soft_reset          (core_soft_reset),
-    .frame_start         (frame_start),
+    .frame_start         (writer_frame_start),
     .geometry_changed    (geometry_changed),
     .frame_locked        (locked_synced),
     .active_line_start   (active_line_start),
@@ -415,10 +441,10 @@ module video_lane
     .clk                (clk_back),
     .rst_n              (rst_core_n),
     .soft_reset         (core_soft_reset),
-    .motion_threshold_y (core_params.motion_threshold_y),
-    .motion_threshold_c (core_params.motion_threshold_c),
-    .motion_shift       (core_params.motion_shift),
-    .spread_decay       (core_params.spread_decay),
+    .motion_threshold_y (line_params.motion_threshold_y),
+    .motion_threshold_c (line_params.motion_threshold_c),
+    .motion_shift       (line_params.motion_shift),
+    .spread_decay       (line_params.spread_decay),
     .line_push          (line_push),
     .line_zero_history  (line_first || !line_has_reference),
     .line_words         (line_length[10:2]),
@@ -453,11 +479,11 @@ module video_lane
     .clk              (clk_back),
     .rst_n            (rst_core_n),
     .soft_reset       (core_soft_reset),
-    .k_table_y        (core_params.k_table_y),
-    .k_table_c        (core_params.k_table_c),
-    .limit_y          (core_params.limit_y),
-    .limit_c          (core_params.limit_c),
-    .tnr_enable       (core_params.tnr_enable),
+    .k_table_y        (line_params.k_table_y),
+    .k_table_c        (line_params.k_table_c),
+    .limit_y          (line_params.limit_y),
+    .limit_c          (line_params.limit_c),
+    .tnr_enable       (line_params.tnr_enable),
     .in_valid         (motion_valid),
     .in_odd           (motion_position[0]),
     .in_first         (motion_first),
