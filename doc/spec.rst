@@ -913,10 +913,11 @@ the chip is flat, its one level takes the whole budget.
 Revisions since RTL freeze
 --------------------------
 
-The RTL in ``rtl/`` has not changed since the freeze (commit 369938d).
-Release 1.2 changes the design by an ECO patch, which ``make`` applies to a
-copy (see `Release 1.2 ECO`_). The other changes below are to the
-constraints, the physical design and this specification.
+The RTL was frozen at commit 369938d. Release 1.2 changed it by an ECO patch
+on the release 1.1 database (see `Release 1.2 ECO`_). Release 1.3 holds that
+change in ``rtl/`` together with four repairs, each with a test that fails
+without it, and the chip is laid out again from synthesis. The other changes
+below are to the constraints, the physical design and this specification.
 
 ==========  ===================================================================
 Commit      Change
@@ -952,17 +953,25 @@ f801b1b     Release 1.2: sync-lost bits ``STATUS[14]`` and ``STATUS[15]``, added
             ``eco/sync_lost_rtl.patch`` and ``eco/function.tcl`` to the
             release 1.1 database and signed off with
             ``signoff/kerala_tnr_eco.toml``.
+c6df652     Release 1.3: a frame start lets the last lines of the frame before
+            finish, and each line is processed with its own frame's core-side
+            set. The shadow registers load as the frame start entry leaves the
+            input FIFO. A free-running output line takes the new
+            ``ACTIVE_LENGTH`` at once. The SPI port ignores a frame that
+            ``rst_n`` cut or that began during it. The returned parameter set
+            is a qualified crossing. New layout R10 from synthesis.
 ==========  ===================================================================
 
 Release 1.2 ECO
 ^^^^^^^^^^^^^^^
 
-Release 1.2 adds the two sync-lost bits to the signed-off database of release
-1.1 (commit 6c5f591, layout R8) as an ECO rather than a new build. The frozen
-design in ``rtl/``, ``tb/``, ``constraints/`` and the flow's stage scripts
-stays as released, so ``make`` still rebuilds the 1.1 database byte for byte.
-``eco/eco.mk`` applies ``eco/*.patch`` to copies in ``build/eco/src`` and
-builds the ECO from the 1.1 database in ``build/eco``.
+Release 1.2 added the two sync-lost bits to the signed-off database of release
+1.1 (commit 6c5f591, layout R8) as an ECO rather than a new build. At its
+commit (f801b1b) the design in ``rtl/``, ``tb/``, ``constraints/`` and the
+flow's stage scripts stayed as in release 1.1, and ``eco/eco.mk`` applied
+``eco/*.patch`` to copies in ``build/eco/src`` and built the ECO from the 1.1
+database in ``build/eco``. The scripts stay under ``eco/`` but are no longer
+part of ``make`` or CI, since release 1.3 is built from ``rtl/`` alone.
 
 In each lane the patch (``eco/sync_lost_rtl.patch``) adds a toggle to
 ``sync_detector`` that flips when a loss of sync ends frame lock. A two-flop

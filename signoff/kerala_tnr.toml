@@ -156,3 +156,13 @@ files = ["tb/spi_host.sv", "tb/sdram_model.sv", "tb/pin_checker.sv", "tb/sync_lo
 timescale = "1ns/1ps"
 plusargs = ["+test=lanes +afe_ns=13.468", "+test=lanes +afe_ns=8.333", "+test=race +lane=0 +afe_ns=8.333",
             "+test=race +lane=1 +afe_ns=13.468", "+test=resets +afe_ns=13.468"]
+
+# Benches of the frame-start, parameter-load, soft-reset geometry and SPI reset rules
+[[extra_bench]]
+top = "repair_tb"
+files = ["tb/afe_source.sv", "tb/video_checker.sv", "tb/spi_host.sv", "tb/sdram_model.sv", "tb/pin_checker.sv",
+         "tb/repair_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=last_lines +lane=0", "+test=last_lines +lane=1 +after=1", "+test=nco_change +lane=0",
+            "+test=blank_change +lane=1", "+test=soft_reset_set +lane=0", "+test=soft_reset_set +lane=1",
+            "+test=spi_reset +sclk=low", "+test=spi_reset +sclk=high"]
