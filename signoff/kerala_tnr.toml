@@ -159,9 +159,9 @@ plusargs = ["+test=lanes +afe_ns=13.468", "+test=lanes +afe_ns=8.333", "+test=ra
 
 # Benches of the frame-start, parameter-load, soft-reset geometry and SPI reset rules
 [[extra_bench]]
-top = "repair_tb"
+top = "edge_cases_tb"
 files = ["tb/afe_source.sv", "tb/video_checker.sv", "tb/spi_host.sv", "tb/sdram_model.sv", "tb/pin_checker.sv",
-         "tb/repair_tb.sv"]
+         "tb/edge_cases_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=last_lines +lane=0", "+test=last_lines +lane=1 +after=1", "+test=nco_change +lane=0",
             "+test=blank_change +lane=1", "+test=soft_reset_set +lane=0", "+test=soft_reset_set +lane=1",

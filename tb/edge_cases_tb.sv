@@ -1,5 +1,5 @@
 // Line, parameter and SPI rules at the pins, on small frames
-module repair_tb;
+module edge_cases_tb;
 
   localparam int RULE_PASS  = 1;
   localparam int RULE_LIMIT = 2;
