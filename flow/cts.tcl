@@ -129,13 +129,68 @@ foreach inst [lreverse $spine_buffers] {
   puts [format "%-20s at %8.1f %8.1f" [$inst getName] [microns $x] [microns $y]]
 }
 
+# Clock gate copies
+# A gate whose loads spread over more than 600 um (width plus height) gets a
+# copy for each part of them, found by halving the loads across their longer
+# side. Each copy takes the gate's enable, test enable and clock, and the next
+# step places it with its own part. A lane's 268 line-parameter registers sit
+# beside their users across 1.9 mm, and a single gate for them reached its far
+# registers 1 ns after its own output.
+proc load_spread {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc load_parts {iterms} {
+  if {[llength $iterms] <= 8 || [load_spread $iterms] <= 600 * $::dbu} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] $index] $iterm}]
+  set ordered [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [load_parts [lrange $ordered 0 [expr {$half - 1}]]] [load_parts [lrange $ordered $half end]]]
+}
+
+set group_gates [lmap cell [get_cells u_core/u_test_clock/u_group_gate*/u_cell] {sta::sta_to_db_inst $cell}]
+set gate_copies 0
+set copied_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $inst in $group_gates} continue
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set parts [load_parts [lsearch -all -inline -not -exact [$net getITerms] $output]]
+  if {[llength $parts] < 2} continue
+  incr copied_gates
+  foreach part [lrange $parts 1 end] {
+    incr gate_copies
+    set copy [odb::dbInst_create $block [$inst getMaster] clk_gate_copy$gate_copies]
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    foreach pin {GATE SCE CLK} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block clk_gate_copy_net$gate_copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+  }
+}
+puts "Clock gate copies: $gate_copies for $copied_gates gates"
+
 # Clock gates beside their registers
 # Each inferred or RTL clock gate moves next to the register nearest the middle
 # of the pins that it drives, so that its weak output sees only the short wire
 # to its own tree's root. The middle itself can fall inside a strip, with the
 # gate then legalized to the far side of it. The group gates stay at the
 # spine's end and get a buffer right beside them instead.
-set group_gates [lmap cell [get_cells u_core/u_test_clock/u_group_gate*/u_cell] {sta::sta_to_db_inst $cell}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $inst in $group_gates} continue
   set loads {}
