@@ -796,10 +796,15 @@ Distribution
 
 Gate trees
   Nine in ten registers are gated (10,119 of 11,091), so the gated branch sets
-  the insertion delay. Each clock gate stands at the middle of its registers
-  and drives a tree of two levels: leaf buffers (buf_8) at the middle of
-  clusters of at most 8 registers within 150 um, and buf_16 roots beside the
-  gate that drive at most 8 leaves each. A gate that needs more than two roots
+  the insertion delay. A gate whose registers spread over more than 600 um
+  (width plus height) is first copied, once for each part of them found by
+  halving them across their longer side, and each copy takes the gate's
+  enable, test enable and clock. A lane's line-parameter registers sit beside
+  their users across up to 1.9 mm, and under one gate their latest register
+  ended 1 ns after the gate's output. Each clock gate stands at the middle of
+  its registers and drives a tree of two levels: leaf buffers (buf_8) at the
+  middle of clusters of at most 8 registers within 150 um, and buf_16 roots
+  beside the gate that drive at most 8 leaves each. A gate that needs more than two roots
   drives one buf_16 that drives them, because the gate's output is weak. The
   largest gate (555 registers, 70 leaves, 9 roots) gets two such buffers. The
   builder's own trees had up to six levels below a gate, with nodes of 16 to

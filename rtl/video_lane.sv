@@ -253,13 +253,31 @@ module video_lane
   // so everything behind the line memory changes to the new frame's set only at
   // the first active sample of its line 0. The frames' non-active lines keep the
   // two apart, and the demodulator's start phase settles in that time.
+  // The filter's tables are held on the back-end group clock, so that each
+  // scan group keeps a quarter of the flops.
+  logic line_params_load;
+  logic [63:0] line_k_table_y;
+  logic [63:0] line_k_table_c;
+
+  assign line_params_load = core_soft_reset || (active_line_start && active_line == 10'd0);
+
   always_ff @(posedge clk_front or negedge rst_core_n) begin
     if (!rst_core_n) begin
       line_params       <= '0;
       line_active_start <= '0;
-    end else if (core_soft_reset || (active_line_start && active_line == 10'd0)) begin
+    end else if (line_params_load) begin
       line_params       <= core_params;
       line_active_start <= applied_params_core.active_start;
+    end
+  end
+
+  always_ff @(posedge clk_back or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      line_k_table_y <= '0;
+      line_k_table_c <= '0;
+    end else if (line_params_load) begin
+      line_k_table_y <= core_params.k_table_y;
+      line_k_table_c <= core_params.k_table_c;
     end
   end
 
@@ -479,8 +497,8 @@ module video_lane
     .clk              (clk_back),
     .rst_n            (rst_core_n),
     .soft_reset       (core_soft_reset),
-    .k_table_y        (line_params.k_table_y),
-    .k_table_c        (line_params.k_table_c),
+    .k_table_y        (line_k_table_y),
+    .k_table_c        (line_k_table_c),
     .limit_y          (line_params.limit_y),
     .limit_c          (line_params.limit_c),
     .tnr_enable       (line_params.tnr_enable),

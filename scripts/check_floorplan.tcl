@@ -30,9 +30,13 @@ if {[$die dx] != [$die dy]} {
 }
 
 # Utilization
-# Standard cells over the core less the SRAMs and their 40 um halos, at most 52%.
-# The buffers that placement, the clock tree and timing repair add, and the
-# antenna diodes, are not counted, the same as when the die was sized.
+# Standard cells over the core less the SRAMs and their 40 um halos. The die was
+# sized at 52% for the frozen netlist. The registers that release 1.3 adds (the
+# line-parameter copies of both lanes, 37,200 um2 at placement) raise that by
+# 1.5 points on the same outline, so a placement is held at 53.5%. The buffers
+# that placement, the clock tree and timing repair add, and the antenna diodes,
+# are not counted, the same as when the die was sized.
+set utilization_limit 53.5
 set cell_area 0.0
 set sram_area 0.0
 set srams {}
@@ -49,9 +53,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * $cell_area / ($core_area - $sram_area)}]
 
-# The rule sized the die from the frozen netlist as placed. Once the clock
-# tree is built, the cells that the tree, hold repair and the output delay
-# chains add raise the figure, which is then reported and not held to 52%.
+# The rule holds the netlist as placed. Once the clock tree is built, the cells
+# that the tree, hold repair and the output delay chains add raise the figure,
+# which is then reported and not held to the limit.
 set tree_built 0
 foreach inst [$block getInsts] {
   if {[string match clk_spine* [$inst getName]]} {
@@ -60,9 +64,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {$tree_built} {
-  puts [format "info utilization %.1f%% after SRAM halos on this layout (%.0f um2 of cells), the 52%% rule applies at placement" $utilization $cell_area]
-} elseif {$utilization > 52.0} {
-  fail [format "utilization %.1f%% after SRAM halos, over 52%%" $utilization]
+  puts [format "info utilization %.1f%% after SRAM halos on this layout (%.0f um2 of cells), the %.1f%% rule applies at placement" $utilization $cell_area $utilization_limit]
+} elseif {$utilization > $utilization_limit} {
+  fail [format "utilization %.1f%% after SRAM halos, over %.1f%%" $utilization $utilization_limit]
 } else {
   pass [format "utilization %.1f%% after SRAM halos (%.0f um2 of cells)" $utilization $cell_area]
 }
