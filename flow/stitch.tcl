@@ -84,13 +84,19 @@ dict for {group members} $groups {
 }
 
 # A chain must not end on the first stage of a synchronizer, whose output may
-# be metastable in capture. Such a flop trades places with the one before it.
+# be metastable in capture. Such a flop trades places with the last flop before
+# it that is not one, since the stages of a pointer's bits often lie together.
 set adjusted {}
 foreach chain $chains {
   set end [expr {[llength $chain] - 1}]
-  while {$end > 0 && [string match */sync_stage0* [[lindex $chain end] getName]]} {
-    set chain [lreplace $chain $end-1 $end [lindex $chain $end] [lindex $chain $end-1]]
-    incr end -1
+  set other $end
+  while {$other > 0 && [string match */sync_stage0* [[lindex $chain $other] getName]]} {
+    incr other -1
+  }
+  if {$other != $end} {
+    set last [lindex $chain $end]
+    lset chain $end [lindex $chain $other]
+    lset chain $other $last
   }
   lappend adjusted $chain
 }
