@@ -82,9 +82,9 @@ clock edge. Capture is one test clock cycle with ``scan_en`` low, in the same
 group order. ``rst_n`` drives every register reset directly in test mode and
 must stay high while shifting.
 
-Release 1.2 stitches each of its 12 new registers into a chain of its own
-group, so its chain lengths and order differ from those of release 1.1. Scan
-patterns for a 1.2 part must be made from the 1.2 netlist.
+The chains are stitched by placement, so their lengths and order change with
+every layout. Scan patterns for a part must be made from the netlist of its
+own release.
 
 Supplies
 --------
@@ -97,12 +97,10 @@ rely on it for core current.
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/eco/handoff/`` from the
-final database of the release 1.2 ECO (``build/eco/final.odb``). The release
-1.1 database in ``build/kerala_tnr/`` is the ECO's starting point and is not
-handed off. None of the views is kept in the repository. The netlist's
-equivalence is checked against the synthesized netlist of the patched RTL
-(``build/eco/1_synth.v``).
+``make handoff`` writes the views below into ``build/kerala_tnr/handoff/``
+from the final database (``build/kerala_tnr/final.odb``). None of the views is
+kept in the repository. The netlist's equivalence is checked against the
+synthesized netlist (``build/kerala_tnr/1_synth.v``).
 
 ==============================  =======================================  =============================================
 View                            Written by                               Checked against
@@ -132,14 +130,17 @@ typical and fast corners. The fast view of the memories is characterized
 at -55 C and that of the standard cells at -40 C, and fast-corner hold at the
 SRAM pins is read with that difference in mind.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds the sync-lost bits to release 1.1 as an ECO on its signed-off
-layout (``spec.rst``, section Release 1.2 ECO). The ECO keeps the pins, their
-order and the die outline, and its new logic lies between registers inside
-the core, so no change of pins or of the timing models is expected. The
-software needs the status handling above, and the test floor needs new scan
-patterns. The hand-off views now come from ``build/eco``. The figures of the
-release 1.2 layout come from its sign-off run F10 on layout E1, and the board
-timing in ``pinout.rst`` and the results in ``results.rst`` are theirs.
+Release 1.3 keeps the pins, their order and the die outline. It holds the
+sync-lost bits of release 1.2 and four repairs that the software and the
+test floor see: the last lines of a frame are sent whole and written back,
+line 0 uses a new ``NCO_INCREMENT`` or ``BLANK_LEVEL`` from its first
+sample, a free-running line takes a new ``ACTIVE_LENGTH`` with the rest of
+the set, and the SPI port ignores a frame that ``rst_n`` cut or that began
+during it (``interface.rst``). The chip is laid out again (layout R12), so
+the test floor needs scan patterns from its netlist. R12 has not been signed
+off yet, and the board timing in ``pinout.rst`` and the results in
+``results.rst`` are still those of release 1.2 (layout E1, sign-off run
+F10).

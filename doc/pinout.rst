@@ -6,10 +6,10 @@ supply pads of each rail and three I/O supply pads of each rail, 25 pads on
 each side of a square die. The ring is placed by ``flow/floorplan.tcl``, which
 lists the same order as the tables below.
 
-The pinout is the same in release 1.2, because its ECO keeps the pins, their
-order and the outline of the release 1.1 layout. The measured figures below
-come from E1, the release 1.2 layout, with the parasitics of its sign-off run
-F10.
+The pinout is the same in every release, since ``flow/floorplan.tcl`` places
+the ring. The measured figures below come from E1, the release 1.2 layout,
+with the parasitics of its sign-off run F10. Release 1.3's layout R12 has not
+been signed off, so its own figures are not in these tables yet.
 
 Pad order
 ---------

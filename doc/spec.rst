@@ -749,6 +749,12 @@ prints the utilization that the current netlist gives, so that a later change
 cannot move it. Later RTL changes need a reason from a report, a review or a
 failing test.
 
+The 52% rule sized the die for the frozen netlist. Release 1.3 adds the
+line-parameter copies of both lanes (536 registers, 37,200 um2 of cells at
+placement), which takes the placed utilization from 51.9% for the release 1.2
+RTL (run P1) to 53.4% (run R10) on the same outline. The floorplan check
+holds a placement at 53.5% from then on.
+
 The 52% rule applies to the frozen netlist as placed (52.0% in P2). The cells
 that the clock trees, hold repair and the SDRAM output delay chains add after
 that raise the figure on the routed layout. The floorplan check reports it
