@@ -361,3 +361,73 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      -
      -
      - ``eco-1.rst``
+   * - P1
+     - d83d410
+     - release 1.2's RTL in ``rtl/``, synthesis to placement at 4 threads, to compare
+     - +0.575 (placement, ideal clocks)
+     - 0
+     -
+     -
+     -
+     -
+     - ``route-8.rst``
+   * - R10
+     - f0cfec4
+     - release 1.3 RTL from an empty folder at 12 threads, stopped in the first ECO round
+     - +0.557 (placement); tree stage latest register 3.985 ns
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     - ``route-8.rst``
+   * - T11
+     - 0ff91f5
+     - tree stage with gate copies on R10's placement, 3 threads, scratch folder
+     - latest ``clk_core`` register 3.577 ns (was 3.985)
+     -
+     -
+     -
+     -
+     -
+     - ``route-8.rst``
+   * - R11
+     - 0ff91f5
+     - R10's folder from the tree stage, stopped in the first ECO round
+     - -0.483 (global route); clock round 2.857 to 3.300 ns
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     - ``route-8.rst``
+   * - B12
+     - 1da6034
+     - ``signoff run --only lock,design,bench,coverage`` on the RTL
+     - 12 runs pass; 99.0% lines, 98.8% branches with the extra benches
+     -
+     -
+     -
+     -
+     -
+     - ``route-8.rst``
+   * - M12
+     - 1da6034
+     - ``signoff run --only mutants`` on the RTL
+     - 27 of 30, 18 of 20 caught
+     -
+     -
+     -
+     -
+     -
+     - ``route-8.rst``
+   * - R12
+     - 80e26da
+     - release 1.3 from synthesis (placement again after the stitching fix), 12 threads
+     - +0.016 (global route); clock round 2.702 to 3.284 ns
+     -
+     - +0.007 (slow, global route)
+     - 0
+     - 0 (router)
+     -
+     - ``route-8.rst``
