@@ -970,7 +970,15 @@ c6df652     Release 1.3: a frame start lets the last lines of the frame before
             input FIFO. A free-running output line takes the new
             ``ACTIVE_LENGTH`` at once. The SPI port ignores a frame that
             ``rst_n`` cut or that began during it. The returned parameter set
-            is a qualified crossing. New layout R10 from synthesis.
+            is a qualified crossing.
+0ff91f5     The tree stage copies a clock gate whose registers spread over
+            more than 600 um.
+1da6034     The filter's tables of the line-parameter copy load on the
+            back-end group clock, which keeps the scan groups balanced. A
+            placement is held at 53.5% utilization on the fixed outline.
+80e26da     A chain never ends on a synchronizer's first stage, also where
+            several lie at its end. Release 1.3's layout R12 is built from
+            synthesis.
 ==========  ===================================================================
 
 Release 1.2 ECO

@@ -72,13 +72,13 @@ first a copy of the gate (0ff91f5). Run on R10's placement at 3 threads, the
 stage made 63 copies of 31 gates, and ``scripts/clock_report.tcl`` read the
 tree (slow corner, placement estimate):
 
-=====================  ==============  ==============
-Latest register        R10             T11
-=====================  ==============  ==============
-``func``, clk_core     4.028 ns        3.555 ns
-``shift``, worst group 4.069 ns        3.720 ns
-``func`` skew          0.543 ns        0.390 ns
-=====================  ==============  ==============
+=========================  ==============  ==============
+Latest register            R10             T11
+=========================  ==============  ==============
+``func``, clk_core         4.028 ns        3.555 ns
+``shift``, worst group     4.069 ns        3.720 ns
+``func`` skew              0.543 ns        0.390 ns
+=========================  ==============  ==============
 
 Release 1.1's tree stage read 3.628 and 3.671 ns the same way (``cts-8.rst``).
 The old script at 3 threads gave R10's ``4_cts.odb`` byte for byte, and the
@@ -112,7 +112,67 @@ lane) now load on the back-end group clock, and the check holds a placement
 at 53.5% because the outline is locked and the 52% rule sized it for the
 frozen netlist (1da6034, specification, section RTL freeze).
 
+Bench and mutants of the release 1.3 RTL
+----------------------------------------
+
+B12 and M12 ran the signoff command's function checks on the RTL of 1da6034:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 64 s
+   PASS  coverage     3 of 3 items passed, 75 s
+         lines: 96.9% by the design's own bench alone, branches: 94.1%
+   PASS  mutants      2 of 2 items passed, 294 s
+         all: 90.0% (27 of 30), control: 90.0% (18 of 20)
+
+With the extra benches, coverage is 99.0% of lines and 98.8% of branches.
+The survivors are in the write feed (``send_word_q``), the burst phase
+(``in_burst`` without its soft reset), the comb (``diff_slot`` without
+reset), the scheduler (``stream_bursts_q``) and the line reader
+(``remaining`` without reset), and none has a stronger test yet. A draw on
+c6df652 (26 of 30), before the tables moved to the back-end clock, also left the lost
+reset of the line-parameter copy alive; that register is loaded in every
+cycle of the soft reset that follows ``rst_n``, so its reset value reaches
+no output. ``scripts/fourstate.sh`` passed (14053 core cycles with every
+output known).
+
 R12
 ---
 
-R12 is ``make gds`` at 1da6034 from an empty folder.
+R12 is ``make gds`` at 1da6034 in the same folder, where the RTL change redid
+every stage from synthesis. The floorplan check on its placement then found
+chain 9 ending on a synchronizer's first stage (lane 1's output FIFO write
+pointer, bit 2), because the stitching script's swap looked at the chain's
+last element on every pass and walked the chain when two such stages lay at
+its end. That was mended (80e26da) and R12 restarted from placement, the one
+stage that the script feeds. ``make flow-ci`` on that placement passed:
+
+.. code-block:: text
+
+   func slow setup WNS   0.317 ns, TNS     0.000 ns, hold WNS  -0.518 ns
+   ok   utilization 53.4% after SRAM halos (1314393 um2 of cells)
+   ok   16 chains of 810 to 831 flops, four in each group
+   FLOORPLAN CHECK PASS
+   PASS  exceptions, constrained, sdc (early run)
+
+The tree stage made 52 gate copies of 26 gates and ended with the latest
+register at 3.602 ns. The clock report on ``4_cts.odb`` (slow, placement
+estimate) read ``clk_core`` 3.175 to 3.581 ns and, in ``shift``, up to
+3.793 ns with 0.618 ns of skew in ``clk_shift1``, where lane 0's AFE
+registers end 0.5 ns after their own domain's latest (3.285 ns) because the
+test clock reaches the AFE mux that much later. Release 1.1's tree stage read
+3.671 ns for the worst group and came out at 3.292 ns routed.
+
+Global routing had no overflow (20.2% of the resources), with setup at
++0.016 ns and hold at +0.007 ns (slow) and -0.010 ns (fast) after 64 hold
+buffers. Detailed routing ended with no violation after one antenna round
+(3 nets), and the clock round read:
+
+.. code-block:: text
+
+   clk_core before: 2.702 to 3.356 ns
+   clk_core after: 2.702 to 3.284 ns, 1 balance cells removed, 8 branches delayed
+   clk_afe before: 2.580 to 2.995 ns
+   clk_afe after: 2.580 to 2.995 ns, 0 balance cells removed, 0 branches delayed
+
+R12_LATER
