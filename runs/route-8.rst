@@ -175,4 +175,27 @@ buffers. Detailed routing ended with no violation after one antenna round
    clk_afe before: 2.580 to 2.995 ns
    clk_afe after: 2.580 to 2.995 ns, 0 balance cells removed, 0 branches delayed
 
-R12_LATER
+The ECO rounds then ran as in release 1.1:
+
+=============================  =====================================  =====================================
+Round                          Before                                 After
+=============================  =====================================  =====================================
+ECO ``func``, both corners     setup -0.828 ns (16 endpoints, lane 1  setup +0.003 ns, hold +0.060 ns,
+                               filter from ``line_params``), hold     102 hold buffers
+                               -0.098 ns (99 endpoints)
+ECO ``shift``, both corners    hold -1.364 ns, ``u_lane1.u_sync``     hold +0.060 ns, 221 hold buffers
+                               scan input
+slow round                     142 slews, setup -0.925 ns (59         setup +0.126 ns on the round's own
+                               endpoints, the same filter paths)      report, 2 endpoints left, 3 hold
+                                                                      buffers
+=============================  =====================================  =====================================
+
+Every round's detailed route ended with no violation. The setup misses of
+both rounds start at lane 1's line-parameter registers (``line_params``, on
+the front-end group clock) and end in the temporal filter, whose limits and
+enable those registers feed from across the lane. R12 was still in the slow
+round's routing when this job ended, and the fast, sign-off and slew rounds,
+finishing, the stream and the sign-off were not run.
+
+Not checked here: the routed clock figures per mode (the own clock report
+needs the sign-off's parasitics), hold at sign-off, IR drop, DRC and LVS.

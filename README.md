@@ -11,13 +11,15 @@ at 120 MHz with ten single-port SRAMs inside a 100-pad ring.
 
 ![Routed chip of release 1.2, run E1: standard cells in green, the four SRAM strips, the supply grid and the clock spine and distribution in red inside the 100-pad ring](doc/images/kerala_tnr_routed.png)
 
-The picture is written by `scripts/layout_picture.py` (`make eco-pictures`)
-from the final database of E1, the release 1.2 layout. The clock trees of the
-same layout are in `runs/e1_clock.png`, and the placement density of release
-1.1 in `runs/r8_density.png`.
+The picture was written by `scripts/layout_picture.py` (`make eco-pictures` at
+f801b1b) from the final database of E1, the release 1.2 layout. The clock
+trees of the same layout are in `runs/e1_clock.png`, and the placement density
+of release 1.1 in `runs/r8_density.png`. The placement of release 1.3's layout
+R12 is in `runs/r12_place.png`.
 
-The RTL in `rtl/` is frozen (specification, section RTL freeze). Release 1.2
-changes the design by an ECO patch in `eco/`, which `make` applies to a copy.
+The RTL in `rtl/` was frozen at commit 369938d (specification, section RTL
+freeze). Release 1.3 holds the sync-lost change of release 1.2 and four
+repairs, and the chip is laid out again from synthesis.
 
 ## Releases
 
@@ -25,14 +27,17 @@ Each release is named by a commit, since tags do not land here. Release 1.0
 is 306ae6d, which carries its records; its layout was built from 7180c8c, and
 the commits between change no design input. Release 1.1 is 6c5f591, whose
 `make signoff` built R8. Release 1.2 is f801b1b, whose `make signoff` builds
-R8 and then the ECO E1. A release's design is rebuilt by checking out its
-commit and running `make signoff`.
+R8 and then the ECO E1 with the scripts in `eco/`. Release 1.3 is 80e26da,
+whose `make signoff` builds R12 from `rtl/`. A release's design is rebuilt by
+checking out its commit and running `make signoff`. The ECO scripts of
+release 1.2 stay in `eco/`, outside `make` and CI, and run at f801b1b.
 
 | Release | Commit | Layout and sign-off | Verdict | Changes |
 |---|---|---|---|---|
 | 1.0 | 306ae6d | R6, F6, F6r (`runs/route-6.rst`) | not signed off: SIGNOFF FAIL, and the own clock report failed (3.659 ns insertion, 0.697 ns skew at the slow corner) | first release |
 | 1.1 | 6c5f591 | R8, F8, F8r (`runs/route-7.rst`) | signed off: SIGNOFF PASS (F8), own checks 10 of 10 passed; release bars SIGNOFF PASS (F8r) | clock trees rebuilt at the tree stage, 9.5 pF on `sdram_dq`, a slew round after the last ECO round |
 | 1.2 | f801b1b | E1, F10, F10r (`runs/eco-1.rst`) | signed off: SIGNOFF PASS (F10), own checks 10 of 10 passed; release bars SIGNOFF PASS (F10r) | sticky sync-lost bits `STATUS[15:14]`, as a functional ECO on the release 1.1 database |
+| 1.3 | 80e26da | R12 (`runs/route-8.rst`) | not signed off: the layout was not finished and the sign-off was not run | last lines of a frame kept across the frame start, shadow load at the frame start entry, free-running line length, SPI frames cut by `rst_n` ignored, qualified entry for the returned parameter set; laid out again from `rtl/`, with clock gate copies at the tree stage |
 
 Release 1.1 changes these against 1.0:
 
@@ -95,7 +100,59 @@ to leave the machine to F10 (`runs/eco-1.rst`). The commits after f801b1b
 change documents, run records, `runs/signoff.csv` (recorded by F10) and an
 informational line of the shift IR check.
 
+Release 1.3 changes these against 1.2 (specification, section Revisions since
+RTL freeze), and its layout R12 is built again from synthesis:
+
+- A frame start lets the last lines of the frame before finish: the line
+  memory reader drops its lines only in soft reset and while the lane is not
+  frame locked. Everything behind the line memory takes the new frame's
+  core-side set at the first active sample of its line 0, so each line is
+  processed with its own frame's set.
+- The core-side shadow registers load as the frame start entry leaves the
+  input FIFO, so line 0 is demodulated with a new `NCO_INCREMENT` or
+  `BLANK_LEVEL` from its first sample.
+- A free-running output line (soft reset or not frame locked) takes a new
+  `ACTIVE_LENGTH` at the same line reference as the rest of the set.
+- The SPI port ignores a frame that `rst_n` cut, or whose `spi_cs_n` fell
+  during `rst_n`, until `spi_cs_n` rises (`doc/interface.rst`).
+- The returned parameter set (`u_param_sync.return_params`) is listed as a
+  qualified crossing into `received_params`, not as a synchronizer.
+- The sync-lost change of release 1.2 is part of `rtl/` and `tb/`, and the
+  tree stage gives a clock gate whose registers spread over more than 600 um
+  a copy for each part of them (specification, section Clock distribution).
+- `tb/edge_cases_tb.sv` holds eight runs, one or two for each repair, each of
+  which fails on release 1.2. They run in the coverage and mutants checks as
+  an extra bench, since the main bench already has the twelve runs that the
+  signoff command allows.
+
+**Release 1.3 is not signed off.** Its layout R12 (`make gds` at 80e26da, 12
+threads) was built in this job through the slow ECO round and was not
+finished. Its placement passed the floorplan check (53.4%, chains of 810 to
+831 flops) and the early run,
+global routing had no overflow, detailed routing ended with no violation,
+and the clock round put every `clk_core` register between 2.702 and
+3.284 ns on the flow's slow extraction (`runs/route-8.rst`). Neither the
+full `signoff run` (about 2 h 15 min, most of it DRC) nor the own checks have
+been run on it, so no target below is release 1.3's yet. Two earlier layouts
+were stopped: R10, whose single clock gate for a lane's 268 new
+line-parameter registers put the latest register at 3.985 ns at the tree
+stage, and R11, whose placement missed the scan balance (782 to 863 flops)
+and the 52% utilization of the floorplan check. The 52% rule sized the
+locked outline for the frozen netlist; release 1.3's registers take the same
+outline to 53.4% (R10), and the check now holds a placement at 53.5%
+(specification, section RTL freeze). The eight runs of `edge_cases_tb` are
+an extra bench, which the coverage and mutants checks run but the bench and
+gate-simulation checks and the release bars do not. The commits after
+80e26da change documents and run records.
+
 ## Targets and results
+
+The figures below are release 1.2's, since release 1.3's layout has not been
+signed off; R12's own figures so far are in `runs/route-8.rst`. The lane
+throughput, latency, bench, coverage and mutant rows hold for release 1.3's
+RTL as well, with the extra benches raising coverage to 99.0% of lines and
+98.8% of branches and the mutants at 27 of 30 and 18 of 20 (B12 and M12 at
+1da6034).
 
 Every figure comes from the run named beside it (`runs/runs.rst`). E1 is the
 release 1.2 layout and F10 the signoff command's run on it, inside `make
@@ -146,11 +203,11 @@ signal or clock wire above Metal5 outside the bond pads and pad cells.
 | `rtl/` | SystemVerilog, one module per file; `kerala_tnr` is the chip top with the pads, `tnr_core` the core |
 | `model/` | bit-exact Python reference model, composite generator and case generator |
 | `tests/cases/` | bench input streams and expected bytes, generated by `model/make_cases.py` |
-| `tb/` | self-checking top-level testbench of release 1.1; release 1.2 patches it and adds `sync_lost_tb` |
+| `tb/` | self-checking top-level testbench (`kerala_tnr_tb`, twelve runs) and two extra benches, `sync_lost_tb` and `edge_cases_tb` |
 | `constraints/` | SDC for the `func`, `shift` and `bist` modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `eco/` | release 1.2 ECO: RTL and bench patches, the patched design's description, the netlist difference, the function stage and the round wrapper, and their make rules |
-| `signoff/` | sign-off configurations of release 1.1 (`kerala_tnr.toml`) and of the shipped release 1.2 (`kerala_tnr_eco.toml`), the specification's locked limits, open items |
+| `eco/` | release 1.2 ECO: RTL and bench patches, the patched design's description, the netlist difference, the function stage and the round wrapper, and their make rules; outside `make` and CI, run at f801b1b |
+| `signoff/` | sign-off configuration (`kerala_tnr.toml`), release 1.2's ECO configuration (`kerala_tnr_eco.toml`, run at f801b1b), the specification's locked limits, open items |
 | `scripts/` | the project's own checks, with their bad inputs in `tests/faults/` |
 | `runs/` | run table, run records and pictures |
 
@@ -169,18 +226,19 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the lock check, the model's self-tests and case regeneration, the
-signoff bench, coverage and mutant checks and the four-state simulation on the
-patched release 1.2 design, and the flow through global placement with its
-timing, the floorplan check and the early sign-off run.
+signoff bench, coverage and mutant checks and the four-state simulation, and
+the flow through global placement with its timing, the floorplan check and the
+early sign-off run.
 
 Other targets: `make place` (synthesis to placement), `make gds` (through the
 clock tree, the SDRAM output chains, routing, the clock rebalance, the ECO
-rounds, the slew round, finishing and fill of release 1.1, about three hours at 8 threads),
-`make eco-gds` (the release 1.2 ECO on that database, about an hour), `make handoff`
-(the ECO's views, `doc/integration.rst`), `make eco-pictures`, `make model-check`, `make bench`, `make mutants`,
-`make own-checks` (the project's own sign-off scripts), `make results-tables`
-and `make signoff` (everything, then the full `signoff run` of
-`signoff/kerala_tnr_eco.toml` and the own checks on the ECO's layout; a
-release adds `SIGNOFF_FLAGS=--record`). `build/` holds every result and may be a link to a cache folder. A
-stage is redone when the content of its scripts or constraints changes, not
-their dates (digests in `build/kerala_tnr/digests` and `build/eco/digests`).
+rounds, the slew round, finishing and fill, about two and a half hours at 12
+threads), `make handoff` (the layout's views, `doc/integration.rst`),
+`make picture-final`, `make picture-clock`, `make picture-density`,
+`make model-check`, `make bench`, `make mutants`, `make own-checks` (the
+project's own sign-off scripts), `make results-tables` and `make signoff`
+(everything, then the full `signoff run` of `signoff/kerala_tnr.toml` and the
+own checks; a release adds `SIGNOFF_FLAGS=--record`). `build/` holds every
+result and may be a link to a cache folder. A stage is redone when the
+content of its scripts or constraints changes, not their dates (digests in
+`build/kerala_tnr/digests`).
