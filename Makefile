@@ -5,7 +5,7 @@ HANDOFF_BUILD  := build/kerala_tnr
 PYTHON         ?= python3
 export TMPDIR  ?= /tmp
 
-.PHONY: all model-check cases bench mutants fourstate test signoff clean
+.PHONY: all model-check cases bench mutants fourstate mutant-proofs test signoff clean
 
 all: gds
 
@@ -32,6 +32,17 @@ mutants:
 
 fourstate:
 	scripts/fourstate.sh rtl
+
+# Surviving mutants proved equivalent to the RTL, and a mutant of the same
+# register that must differ
+PROOF := scripts/mutant_proof.sh
+PROOF_DIR := build/mutant_proofs
+mutant-proofs:
+	scripts/run_checks.sh \
+	  proof-write-feed-word1     "$(PROOF) sdram_scheduler tests/faults/mutant_write_feed_word1.patch $(PROOF_DIR)/write_feed_word1" \
+	  proof-scheduler-bursts     "$(PROOF) sdram_scheduler tests/faults/mutant_scheduler_bursts.patch $(PROOF_DIR)/scheduler_bursts" \
+	  proof-reader-remaining     "$(PROOF) line_memory_reader tests/faults/mutant_line_reader_remaining.patch $(PROOF_DIR)/reader_remaining" \
+	  proof-control-word0        "$(PROOF) sdram_scheduler tests/faults/mutant_write_feed_word0.patch $(PROOF_DIR)/write_feed_word0; test \$$? -eq 1"
 
 # Continuous integration
 test:

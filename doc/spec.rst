@@ -779,8 +779,8 @@ arrival to the latest late one beside it.
 
 ``clk_core`` is built in five parts and rebalanced once routed. Every clock
 net leaves the tree stage within the PDK's fanout limit of 8, which holds on
-clock nets too, and the routed rebalance is the last edit of any clock net in
-the flow. The release 1.2 ECO only connects its new registers to existing
+clock nets too, and the routed rebalance and the AFE stage after the ECO
+rounds are the only edits of a routed clock net. The release 1.2 ECO only connects its new registers to existing
 leaf nets (see `Release 1.2 ECO`_).
 
 Spine
@@ -837,7 +837,7 @@ Routed rebalance
   0.45 ns before the latest register left, and descends into any branch whose
   earliest sink is before that, down to single registers and SRAMs. That leaves 0.2 ns of insertion and
   0.15 ns of skew for the step to sign-off's extraction and for the other
-  corners. No later stage of the flow edits a clock net.
+  corners. Only the AFE stage below edits a clock net after it.
 
 The other clocks follow from the same structure:
 
@@ -878,6 +878,18 @@ core register. Take lane 0's input FIFO (``u_input_fifo/storage[112]``): its
 clock pin is the latest of ``clk_afe`` at 3.116 ns in ``func`` at the tree
 stage, and in ``shift`` it ends at 3.619 ns against 3.628 ns for the latest
 ``clk_core`` register.
+
+Routed, the offset comes out larger than at the tree stage. In R12 lane 1's
+AFE registers ended at 3.528 ns in ``clk_shift2``, whose other registers end
+at 3.265 ns, which broke both the insertion and the skew limit in ``shift``.
+``flow/eco_afe_clock.tcl`` therefore runs after the ECO rounds, in ``shift`` at
+the slow corner. For each AFE tree it takes out the balance cells that the
+tree stage put in, starting with the one nearest the mux on the latest
+register's path, until the tree's latest register is estimated at 3.40 ns or
+less and within 0.50 ns of the earliest register of its group clock, that is,
+0.1 ns inside both limits. A cell is kept where its loads would take the net
+above it over the fanout limit. The AFE registers move earlier in ``func`` by
+the same amount, where their domain has about 0.2 ns of skew to spare.
 
 The SDRAM mux is the other way round. The divided clock, which passes the
 divider and its delay cells, reaches the mux 0.14 ns after group 2's clock,

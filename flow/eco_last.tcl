@@ -1,0 +1,103 @@
+# Last timing rounds on the routed database, one mode at one corner a round
+
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/kerala_tnr"}]
+set mode $::env(MODE)
+set corner $::env(CORNERS)
+read_db $::env(ECO_INPUT)
+source flow/session.tcl
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_mode_constraints $mode
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# The rounds before repair on estimated wires for the nets that they change, and
+# the fast, sign-off and slew rounds do not look at setup again, so R12 reached
+# sign-off with five setup misses of up to 0.121 ns. These rounds read the
+# extraction of their own input with sign-off's scaling, and with one corner
+# loaded they also see the forwarded clocks' ports.
+read_spef -corner $corner [file rootname $::env(ECO_INPUT)]_$corner.spef
+
+set block [ord::get_db_block]
+set clock_nets {}
+set clock_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lappend clock_nets [get_nets [string map {\\/ /} [$net getName]]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend clock_drivers [get_cells [string map {\\/ /} [[$iterm getInst] getName]]]
+    }
+  }
+}
+set_dont_touch $clock_nets
+set_dont_touch $clock_drivers
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+puts [format "ECO last %s %s: setup %.3f ns, hold %.3f ns before" $mode $corner \
+  [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
+
+# Repairs
+# Setup is mended by sizing alone, which keeps every wire as extracted. The
+# margins cover the reroute of the cells that change.
+remove_fillers
+global_route -start_incremental
+if {$corner eq "slow"} {
+  repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+} else {
+  repair_timing -hold -hold_margin 0.03
+}
+puts [format "ECO last %s %s: setup %.3f ns, hold %.3f ns after, on the extracted wires" $mode $corner \
+  [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
+
+# Legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "ECO last $mode $corner: $changed cells new, resized or moved"
+global_route -end_incremental -congestion_report_file $build/reports/6_eco_last_${mode}_${corner}_congestion.rpt
+
+set report_base $build/reports/6_eco_last_${mode}_${corner}
+if {$changed > 0} {
+  detailed_route -output_drc ${report_base}_drc.rpt -verbose 1
+  for {set round 0} {$round < 3} {incr round} {
+    if {[check_antennas -report_file ${report_base}_antennas.txt] == 0} break
+    repair_antennas sg13g2_antennanp -iterations 3
+    detailed_route -output_drc ${report_base}_drc.rpt -verbose 1
+  }
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+write_db $::env(ECO_OUTPUT)
