@@ -139,8 +139,9 @@ test floor see: the last lines of a frame are sent whole and written back,
 line 0 uses a new ``NCO_INCREMENT`` or ``BLANK_LEVEL`` from its first
 sample, a free-running line takes a new ``ACTIVE_LENGTH`` with the rest of
 the set, and the SPI port ignores a frame that ``rst_n`` cut or that began
-during it (``interface.rst``). The chip is laid out again (layout R12), so
-the test floor needs scan patterns from its netlist. R12 has not been signed
-off yet, and the board timing in ``pinout.rst`` and the results in
-``results.rst`` are still those of release 1.2 (layout E1, sign-off run
-F10).
+during it (``interface.rst``). The chip is laid out again (layout R13), so
+the test floor needs scan patterns from its netlist. R13 is signed off
+(sign-off run F13), and the board timing in ``pinout.rst`` and the results in
+``results.rst`` are R13's. The scan window is narrower than in release 1.2:
+``scan_en`` must settle by 6.21 ns after a test clock edge at the slow corner,
+0.21 ns after the tester's latest drive.

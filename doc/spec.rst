@@ -889,7 +889,7 @@ register's path, until the tree's latest register is estimated at 3.40 ns or
 less and within 0.50 ns of the earliest register of its group clock, that is,
 0.1 ns inside both limits. A cell is kept where its loads would take the net
 above it over the fanout limit. The AFE registers move earlier in ``func`` by
-the same amount, where their domain has about 0.2 ns of skew to spare.
+the same amount, where their domain had 0.17 ns of skew to spare (R12).
 
 The SDRAM mux is the other way round. The divided clock, which passes the
 divider and its delay cells, reaches the mux 0.14 ns after group 2's clock,
@@ -991,6 +991,11 @@ c6df652     Release 1.3: a frame start lets the last lines of the frame before
 80e26da     A chain never ends on a synchronizer's first stage, also where
             several lie at its end. Release 1.3's layout R12 is built from
             synthesis.
+d64fedd     After the ECO rounds, the AFE trees lose the balance cells that
+            leave them late in ``shift`` (`Test mode`_), and the last rounds
+            repair setup at the slow corner by sizing and hold at the fast
+            corner, each on the extraction of its own input with one corner
+            loaded. Release 1.3's layout is R13.
 ==========  ===================================================================
 
 Release 1.2 ECO

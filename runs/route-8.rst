@@ -195,7 +195,8 @@ both rounds start at lane 1's line-parameter registers (``line_params``, on
 the front-end group clock) and end in the temporal filter, whose limits and
 enable those registers feed from across the lane. R12 was still in the slow
 round's routing when this job ended, and the fast, sign-off and slew rounds,
-finishing, the stream and the sign-off were not run.
+finishing, the stream and the sign-off were not run. They ran in the next
+job, in the same folder (``route-9.rst``).
 
 Not checked here: the routed clock figures per mode (the own clock report
 needs the sign-off's parasitics), hold at sign-off, IR drop, DRC and LVS.

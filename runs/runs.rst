@@ -423,11 +423,61 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      - ``route-8.rst``
    * - R12
      - 80e26da
-     - release 1.3 from synthesis (placement again after the stitching fix), 12 threads
+     - release 1.3 from synthesis (placement again after the stitching fix), 12 threads; from the slow round on at 839b8f2
      - +0.016 (global route); clock round 2.702 to 3.284 ns
      -
      - +0.007 (slow, global route)
      - 0
      - 0 (router)
      -
-     - ``route-8.rst``
+     - ``route-8.rst``, ``route-9.rst``
+   * - F12
+     - 839b8f2
+     - ``make signoff SIGNOFF_FLAGS=--record`` on R12, stopped in DRC
+     - -0.121 (func and bist, slow), 5 endpoints
+     - -0.327
+     -
+     -
+     - not run
+     -
+     - ``route-9.rst``
+   * - C12
+     - 839b8f2
+     - own clock report on R12 with the parasitics of ``signoff run --only parasitics`` (P12)
+     - ``clk_shift2`` 3.528 ns, skew 0.613 ns (shift, slow): fails
+     -
+     -
+     -
+     -
+     -
+     - ``route-9.rst``
+   * - MP13
+     - d64fedd
+     - ``make mutant-proofs``
+     - 3 surviving mutants proved equivalent, the control mutant differs
+     -
+     -
+     -
+     -
+     -
+     - ``route-9.rst``
+   * - R13
+     - d64fedd
+     - ``make gds`` in R12's folder: AFE stage and last rounds after the sign-off round, then the slew round, finishing and stream
+     - +0.114 (func slow, extracted, before the slew round)
+     -
+     - +0.035 (func fast), +0.032 (shift fast)
+     - 0
+     - 0 (router)
+     -
+     - ``route-9.rst``
+   * - F13
+     - d64fedd
+     - ``make signoff SIGNOFF_FLAGS=--record`` on R13 (``signoff run --record`` and the own checks)
+     - +0.088 (func and bist); shift +0.213
+     - 0
+     - +0.011 (fast, ``func`` and ``shift``)
+     -
+     - 0 (PDK deck, density)
+     - 1.56
+     - ``route-9.rst``

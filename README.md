@@ -9,13 +9,12 @@ sends 8-bit BT.656-style 4:2:2 to the recorder. The previous frame of both
 channels sits in an external 16-bit SDR SDRAM at 4 bits per pixel. The core runs
 at 120 MHz with ten single-port SRAMs inside a 100-pad ring.
 
-![Routed chip of release 1.2, run E1: standard cells in green, the four SRAM strips, the supply grid and the clock spine and distribution in red inside the 100-pad ring](doc/images/kerala_tnr_routed.png)
+![Routed chip of release 1.3, run R13: standard cells in green, the four SRAM strips, the supply grid and the clock spine and distribution in red inside the 100-pad ring](doc/images/kerala_tnr_routed.png)
 
-The picture was written by `scripts/layout_picture.py` (`make eco-pictures` at
-f801b1b) from the final database of E1, the release 1.2 layout. The clock
-trees of the same layout are in `runs/e1_clock.png`, and the placement density
-of release 1.1 in `runs/r8_density.png`. The placement of release 1.3's layout
-R12 is in `runs/r12_place.png`.
+The picture was written by `scripts/layout_picture.py` (`make picture-final`
+at d64fedd) from the final database of R13, the release 1.3 layout. The clock
+trees and the placement density of the same layout are in `runs/r13_clock.png`
+and `runs/r13_density.png`, and its placement in `runs/r12_place.png`.
 
 The RTL in `rtl/` was frozen at commit 369938d (specification, section RTL
 freeze). Release 1.3 holds the sync-lost change of release 1.2 and four
@@ -27,8 +26,8 @@ Each release is named by a commit, since tags do not land here. Release 1.0
 is 306ae6d, which carries its records; its layout was built from 7180c8c, and
 the commits between change no design input. Release 1.1 is 6c5f591, whose
 `make signoff` built R8. Release 1.2 is f801b1b, whose `make signoff` builds
-R8 and then the ECO E1 with the scripts in `eco/`. Release 1.3 is 80e26da,
-whose `make signoff` builds R12 from `rtl/`. A release's design is rebuilt by
+R8 and then the ECO E1 with the scripts in `eco/`. Release 1.3 is d64fedd,
+whose `make signoff` builds R13 from `rtl/`. A release's design is rebuilt by
 checking out its commit and running `make signoff`. The ECO scripts of
 release 1.2 stay in `eco/`, outside `make` and CI, and run at f801b1b.
 
@@ -37,7 +36,7 @@ release 1.2 stay in `eco/`, outside `make` and CI, and run at f801b1b.
 | 1.0 | 306ae6d | R6, F6, F6r (`runs/route-6.rst`) | not signed off: SIGNOFF FAIL, and the own clock report failed (3.659 ns insertion, 0.697 ns skew at the slow corner) | first release |
 | 1.1 | 6c5f591 | R8, F8, F8r (`runs/route-7.rst`) | signed off: SIGNOFF PASS (F8), own checks 10 of 10 passed; release bars SIGNOFF PASS (F8r) | clock trees rebuilt at the tree stage, 9.5 pF on `sdram_dq`, a slew round after the last ECO round |
 | 1.2 | f801b1b | E1, F10, F10r (`runs/eco-1.rst`) | signed off: SIGNOFF PASS (F10), own checks 10 of 10 passed; release bars SIGNOFF PASS (F10r) | sticky sync-lost bits `STATUS[15:14]`, as a functional ECO on the release 1.1 database |
-| 1.3 | 80e26da | R12 (`runs/route-8.rst`) | not signed off: the layout was not finished and the sign-off was not run | last lines of a frame kept across the frame start, shadow load at the frame start entry, free-running line length, SPI frames cut by `rst_n` ignored, qualified entry for the returned parameter set; laid out again from `rtl/`, with clock gate copies at the tree stage |
+| 1.3 | d64fedd | R13, F13 (`runs/route-8.rst`, `runs/route-9.rst`) | signed off: SIGNOFF PASS (F13), own checks 10 of 10 passed; no release-bar run | last lines of a frame kept across the frame start, shadow load at the frame start entry, free-running line length, SPI frames cut by `rst_n` ignored, qualified entry for the returned parameter set; laid out again from `rtl/`, with clock gate copies at the tree stage, an AFE clock stage and last timing rounds after the ECO rounds |
 
 Release 1.1 changes these against 1.0:
 
@@ -101,7 +100,7 @@ change documents, run records, `runs/signoff.csv` (recorded by F10) and an
 informational line of the shift IR check.
 
 Release 1.3 changes these against 1.2 (specification, section Revisions since
-RTL freeze), and its layout R12 is built again from synthesis:
+RTL freeze), and its layout is built again from synthesis (R12, finished as R13):
 
 - A frame start lets the last lines of the frame before finish: the line
   memory reader drops its lines only in soft reset and while the lane is not
@@ -124,70 +123,82 @@ RTL freeze), and its layout R12 is built again from synthesis:
   which fails on release 1.2. They run in the coverage and mutants checks as
   an extra bench, since the main bench already has the twelve runs that the
   signoff command allows.
+- After the ECO rounds, `flow/eco_afe_clock.tcl` takes out the balance cells
+  that leave an AFE tree late in `shift`, and `flow/eco_last.tcl` repairs
+  setup at the slow corner by sizing and hold at the fast corner in `func`
+  and `shift`, each round on the extraction of its own input. F12, the
+  sign-off of R12 without them, missed setup by 0.121 ns, and the own clock
+  report read 3.528 ns and 0.613 ns for `clk_shift2` (`runs/route-9.rst`).
+- `make mutant-proofs` proves three of the surviving mutants equivalent to
+  the RTL and shows a fourth mutant of the same register to differ.
 
-**Release 1.3 is not signed off.** Its layout R12 (`make gds` at 80e26da, 12
-threads) was built in this job through the slow ECO round and was not
-finished. Its placement passed the floorplan check (53.4%, chains of 810 to
-831 flops) and the early run,
-global routing had no overflow, detailed routing ended with no violation,
-and the clock round put every `clk_core` register between 2.702 and
-3.284 ns on the flow's slow extraction (`runs/route-8.rst`). Neither the
-full `signoff run` (about 2 h 15 min, most of it DRC) nor the own checks have
-been run on it, so no target below is release 1.3's yet. Two earlier layouts
-were stopped: R10, whose single clock gate for a lane's 268 new
-line-parameter registers put the latest register at 3.985 ns at the tree
-stage, and R11, whose placement missed the scan balance (782 to 863 flops)
-and the 52% utilization of the floorplan check. The 52% rule sized the
-locked outline for the frozen netlist; release 1.3's registers take the same
-outline to 53.4% (R10), and the check now holds a placement at 53.5%
-(specification, section RTL freeze). The eight runs of `edge_cases_tb` are
-an extra bench, which the coverage and mutants checks run but the bench and
-gate-simulation checks and the release bars do not. The commits after
-80e26da change documents and run records.
+**Release 1.3 is signed off.** `make signoff SIGNOFF_FLAGS=--record` in a
+checkout of d64fedd gave SIGNOFF PASS (F13, 29 checks passed, DRC with the
+extra rules in 4030 s and LVS in 1562 s) and passed all ten own checks, and
+`signoff/pending` is empty. `runs/signoff.csv` holds F13's figures. `make
+handoff` was not run on R13.
+
+Not done as asked: R13 was not built from an empty folder. Its folder held
+R10 and R11, and `make gds` redid every stage from synthesis when the RTL
+changed (R12 at 80e26da, `runs/route-8.rst`). R12's last rounds ran in the
+next job at 839b8f2, whose flow inputs equal 80e26da's, and R13 added the AFE
+stage and the last rounds at d64fedd, after the sign-off round, so the slew
+round, finishing and the stream were redone (`runs/route-9.rst`). F12, the
+sign-off of R12, failed on setup alone (-0.121 ns, five endpoints) and was
+stopped in DRC. Two earlier layouts were stopped as well: R10, whose single
+clock gate for a lane's 268 new line-parameter registers put the latest
+register at 3.985 ns at the tree stage, and R11, whose placement missed the
+scan balance (782 to 863 flops) and the 52% utilization of the floorplan
+check.
+
+Not met: the requirements' 52% utilization after SRAM halos at placement. The
+52% rule sized the locked outline for the frozen netlist, and release 1.3's
+registers take the same outline to 53.4% (R10). The floorplan check holds a
+placement at 53.5% (specification, section RTL freeze).
+
+Known weaknesses: the eight runs of `edge_cases_tb` are an extra bench, which
+the coverage and mutants checks run but the bench and gate-simulation checks
+and the release bars do not. Two surviving mutants have no proof and no
+stronger test: `in_burst` kept through a soft reset (`burst_phase`), whose
+proof stayed undecided, and `diff_slot` without reset, which was proved only
+on a copy of the comb's stages (`runs/route-9.rst`). The commits after d64fedd
+change documents, run records and `runs/signoff.csv` (recorded by F13).
 
 ## Targets and results
 
-The figures below are release 1.2's, since release 1.3's layout has not been
-signed off; R12's own figures so far are in `runs/route-8.rst`. The lane
-throughput, latency, bench, coverage and mutant rows hold for release 1.3's
-RTL as well, with the extra benches raising coverage to 99.0% of lines and
-98.8% of branches and the mutants at 27 of 30 and 18 of 20 (B12 and M12 at
-1da6034).
-
-Every figure comes from the run named beside it (`runs/runs.rst`). E1 is the
-release 1.2 layout and F10 the signoff command's run on it, inside `make
-signoff` at f801b1b. "own" marks the project's scripts (`make own-checks`, also
-part of `make signoff`) on E1 with F10's parasitics.
+Every figure comes from the run named beside it (`runs/runs.rst`). R13 is the
+release 1.3 layout and F13 the signoff command's run on it, inside `make
+signoff` at d64fedd. "own" marks the project's scripts (`make own-checks`, also
+part of `make signoff`) on R13 with F13's parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist`, slow corner | 8.333 ns, 0.25 ns uncertainty | +0.358 ns, TNS 0 | F10 |
-| Setup, `shift`, slow corner | 10 ns test clock, 40 ns groups | +0.750 ns, TNS 0 | F10 |
-| Hold, every mode, slow and fast corners | 50 ps uncertainty | +0.025 ns (fast, `shift`, a new scan path), +0.032 ns (fast, `func`), +0.110 ns (slow) | F10 |
-| SDRAM read capture, slow corner | 8.3 ns input delay | met; the layout needs the data 8.66 ns after `sdram_clk` | F10, own |
-| Insertion delay from the pad, slow corner | 3.5 ns in every mode (aim 3.35 ns) | 3.291 ns (`clk_core`, `clk_shift1`), 3.292 ns (`clk_shift2`), 2.831 ns (`clk_afe`), 3.049 ns (`clk_sdram`); 2.117 ns typical | own |
-| Skew per domain, slow corner | 0.6 ns in every mode (aim 0.50 ns) | 0.414 ns (`clk_core`), 0.487 ns (`clk_shift2`), 0.338 ns (`clk_afe`), 0.206 ns (`clk_sdram`); 0.300 ns typical | own |
-| Port-register skew, clock-pin slew | sign-off's limits | every item passes, port skew 0.314 ns, clock-pin slew 54 ps | F10 |
-| Slew, capacitance, fanout, board loads | Liberty, SDC, fanout 8 | every item passes, 9.5 pF on `sdram_dq` | F10 |
-| Hold buffers | 8% of cell area | 1.22% (1127 cells) | own |
-| Static IR, workload x1.25 | 24 mV per rail (2%) | 6.49 mV VDD, 5.25 mV VSS | F10 |
-| Static IR, shift power x1.25 | 24 mV per rail | 6.03 mV VDD, 4.55 mV VSS | own |
-| Workload power | no limit; drives the IR check | 119.4 mW | F10 |
+| Setup, `func` and `bist`, slow corner | 8.333 ns, 0.25 ns uncertainty | +0.088 ns (`sdram_dq[0]` into the PHY), TNS 0 | F13 |
+| Setup, `shift`, slow corner | 10 ns test clock, 40 ns groups | +0.213 ns, TNS 0 | F13 |
+| Hold, every mode, slow and fast corners | 50 ps uncertainty | +0.011 ns (fast, `func` and `shift`, an input of lane 1's history SRAM), +0.087 ns (slow) | F13 |
+| SDRAM read capture, slow corner | 8.3 ns input delay | met; the layout needs the data 8.39 ns after `sdram_clk` | F13, own |
+| Insertion delay from the pad, slow corner | 3.5 ns in every mode (aim 3.35 ns) | 3.286 ns (`clk_core`, `clk_shift0`), 3.458 ns (`clk_shift2`), 2.878 ns (`clk_afe`), 3.154 ns (`clk_sdram`); 2.208 ns typical | own |
+| Skew per domain, slow corner | 0.6 ns in every mode (aim 0.50 ns) | 0.591 ns (`clk_core`), 0.563 ns (`clk_shift3`), 0.536 ns (`clk_shift2`), 0.357 ns (`clk_afe`), 0.342 ns (`clk_sdram`); 0.358 ns typical | own |
+| Port-register skew, clock-pin slew | sign-off's limits | every item passes, port skew 0.296 ns, clock-pin slew 70 ps | F13 |
+| Slew, capacitance, fanout, board loads | Liberty, SDC, fanout 8 | every item passes, 9.5 pF on `sdram_dq` | F13 |
+| Hold buffers | 8% of cell area | 1.26% (1203 cells) | own |
+| Static IR, workload x1.25 | 24 mV per rail (2%) | 6.86 mV VDD, 6.16 mV VSS | F13 |
+| Static IR, shift power x1.25 | 24 mV per rail | 6.36 mV VDD, 4.84 mV VSS | own |
+| Workload power | no limit; drives the IR check | 121.7 mW | F13 |
 | TM2.bR spacing | 5 um over 50 um | no violation | own |
-| Lane throughput | one sample per core cycle | 1.000 samples per cycle, in a simulation of the logic with `afe_clk` equal to `clk_core` (burst run) | F10 (bench) |
-| Latency over one line | 96 sample clocks | 80 sample clocks over one line | F10 (bench) |
-| Gate simulation, final netlist | every run from random starts | 24 of 24 | F10 |
-| ECO: start cells moved, removed, added | 0, at most 32, 100 to 200 (specification, section Release 1.2 ECO) | 0, 32, 133; pins, pin order and outline unchanged | F10 (frozen, goals) |
-| ECO against the patched RTL | equivalent | `equiv` and `rtl` pass on the resynthesized patched netlist | F10 |
-| Bench, coverage, mutants of the patched RTL | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs and 5 runs of `sync_lost_tb` pass; 97.0% lines, 94.4% branches; 27 of 30, 18 of 20 | F10 |
-| Scan chains | 16, four per group, within 5% | 773 to 799 flops (3.4%), 12 ECO flops in the chains of their groups | own |
+| Lane throughput | one sample per core cycle | 1.000 samples per cycle, in a simulation of the logic with `afe_clk` equal to `clk_core` (burst run) | F13 (bench) |
+| Latency over one line | 96 sample clocks | 80 sample clocks over one line | F13 (bench) |
+| Gate simulation, final netlist | every run from random starts | 24 of 24 | F13 |
+| Bench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs, and the 5 runs of `sync_lost_tb` and 8 of `edge_cases_tb`, pass; 96.9% lines and 94.1% branches by the main bench alone, 99.0% and 98.8% with the extra benches; 27 of 30, 18 of 20 | F13 |
+| Surviving mutants | a better test, or a proof | 3 of 5 proved equivalent, 2 open (`runs/route-9.rst`) | MP13 |
+| Scan chains | 16, four per group, within 5% | 810 to 831 flops (2.6%) | own |
 | Shift and BIST on the final netlist | pass | pass, all 16 chains and all ten memories, each memory's injected fault reported | own |
-| Utilization after SRAM halos | 52% at placement | 52.3% routed | own |
+| Utilization after SRAM halos | 52% at placement | 53.4% at placement, 53.7% routed: not met (see above) | R12, own |
 | Die | 2772 um square, as frozen | 2772 um square, core 2030 um | own |
 | Signal layers | Metal1 to Metal5 | every signal and clock wire | own (floorplan check) |
-| Router violations, antennas | 0 | 0, 0 | E1, F10 |
-| LVS | clean | clean | F10 |
-| DRC and density | clean | clean | F10 |
+| Router violations, antennas | 0 | 0, 0 | R13, F13 |
+| LVS | clean | clean | F13 |
+| DRC and density | clean | clean | F13 |
 
 The DRC line is the kit's deck with its density rules, run by the signoff
 command. The sign-off does not count the kit's own bond pad against I/O cell
@@ -232,10 +243,11 @@ early sign-off run.
 
 Other targets: `make place` (synthesis to placement), `make gds` (through the
 clock tree, the SDRAM output chains, routing, the clock rebalance, the ECO
-rounds, the slew round, finishing and fill, about two and a half hours at 12
-threads), `make handoff` (the layout's views, `doc/integration.rst`),
+rounds, the AFE stage and the last rounds, the slew round, finishing and fill,
+about three hours at 12 threads), `make handoff` (the layout's views, `doc/integration.rst`),
 `make picture-final`, `make picture-clock`, `make picture-density`,
-`make model-check`, `make bench`, `make mutants`, `make own-checks` (the
+`make model-check`, `make bench`, `make mutants`, `make mutant-proofs`
+(equivalence of the surviving mutants, about six minutes), `make own-checks` (the
 project's own sign-off scripts), `make results-tables` and `make signoff`
 (everything, then the full `signoff run` of `signoff/kerala_tnr.toml` and the
 own checks; a release adds `SIGNOFF_FLAGS=--record`). `build/` holds every
