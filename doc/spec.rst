@@ -890,6 +890,9 @@ less and within 0.50 ns of the earliest register of its group clock, that is,
 0.1 ns inside both limits. A cell is kept where its loads would take the net
 above it over the fanout limit. The AFE registers move earlier in ``func`` by
 the same amount, where their domain had 0.17 ns of skew to spare (R12).
+In R13 the stage took out three cells, and ``clk_shift2`` ends at 3.458 ns
+with 0.536 ns of skew and ``clk_afe`` at 2.878 ns with 0.357 ns (F13's
+parasitics).
 
 The SDRAM mux is the other way round. The divided clock, which passes the
 divider and its delay cells, reaches the mux 0.14 ns after group 2's clock,

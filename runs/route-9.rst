@@ -1,5 +1,5 @@
 R12 finished, F12, R13 and F13: release 1.3 to sign-off
-======================================================
+=======================================================
 
 R12 (``route-8.rst``) had reached the slow ECO round when the last job ended.
 Its build folder was kept, so ``make gds`` at 839b8f2, whose flow inputs equal
@@ -109,9 +109,10 @@ no violation and no antenna, and the wire length stayed at 4.87 m.
 F13: sign-off of R13
 --------------------
 
-F13 is ``make signoff SIGNOFF_FLAGS=--record`` at d64fedd, with nothing else
-on the machine but ``make mutant-proofs`` and the pictures in its first
-minutes:
+F13 is ``make signoff SIGNOFF_FLAGS=--record`` at d64fedd. ``make
+mutant-proofs`` and the pictures ran beside it in its first minutes, and the
+own clock report and the own checks once more, into folders of their own,
+while its DRC ran:
 
 .. code-block:: text
 
@@ -142,27 +143,34 @@ input of lane 1's history SRAM at the fast corner, which the SRAM's own view
 at -55 C sets. ``clk_core`` keeps 0.591 ns of skew against 0.6 ns, the
 smallest margin of the clock limits, as in R12.
 
-No ``signoff run --release`` was made on R13, for want of time in this job.
+F13r is ``signoff run --release`` on R13 at 8ac906a, which changes only
+documents and records against d64fedd, with nothing else on the machine:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1470 s
+   PASS  lvs          25 of 25 items passed, 1490 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS kerala_tnr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Surviving mutants
 -----------------
 
 M12 left five mutants alive (``route-8.rst``). Each was read against the RTL,
 and four were tried for equivalence by a Yosys miter of the module and its
-mutated copy, with ABC's ``pdr`` from all-zero registers and ``rst_n`` free:
+mutated copy, with ABC's ``pdr`` from all-zero registers and ``rst_n`` free.
+The times are those of ``make mutant-proofs`` (MP13):
 
-==========================================  ==================  ===================================
-Mutant                                      Module compared     Result
-==========================================  ==================  ===================================
-``send_word_q[1]`` inverted without a tick  ``sdram_scheduler`` proved equivalent (90 s)
-``stream_bursts_q`` bit 2 inverted          ``sdram_scheduler`` proved equivalent (82 s)
-``remaining`` never reset                   ``line_memory_reader``  proved equivalent (91 s)
-``diff_slot`` never reset                   comb stages only    proved equivalent, on a copy of the
-                                                                stages (``comb_filter`` holds the
-                                                                SRAM macros, which a miter cannot
-                                                                share)
-``in_burst`` kept through soft reset        ``burst_phase``     undecided after 3 min, not proved
-==========================================  ==================  ===================================
+==========================================  ======================  ===================================
+Mutant                                      Module compared         Result
+==========================================  ======================  ===================================
+``send_word_q[1]`` inverted without a tick  ``sdram_scheduler``     proved equivalent (132 s)
+``stream_bursts_q`` bit 2 inverted          ``sdram_scheduler``     proved equivalent (131 s)
+``remaining`` never reset                   ``line_memory_reader``  proved equivalent (57 s)
+``diff_slot`` never reset                   comb stages only        proved equivalent on a copy of the stages, since
+                                                                    ``comb_filter`` holds SRAM macros that a miter cannot share
+``in_burst`` kept through soft reset        ``burst_phase``         stopped undecided after 3 min
+==========================================  ======================  ===================================
 
 ``send_word_q`` and ``stream_bursts_q`` change only between the scheduler's
 ticks, and every reader acts on a tick. ``remaining`` and ``diff_slot`` are
@@ -174,4 +182,4 @@ is not in the tree. The ``in_burst`` mutant can only matter for a camera that
 regains lock within about 20 AFE clocks of the soft reset's end, which no
 legal line allows, but that rests on reasoning and stays a listed weakness.
 
-Not run here: DRC on R12, and the record of F12.
+Not run here: DRC on R12, the record of F12, and ``make handoff`` on R13.

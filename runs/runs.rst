@@ -481,3 +481,13 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      - 0 (PDK deck, density)
      - 1.56
      - ``route-9.rst``
+   * - F13r
+     - 8ac906a
+     - ``signoff run --release`` on R13, after F13, alone
+     - SIGNOFF PASS, 30 checks
+     -
+     -
+     -
+     -
+     -
+     - ``route-9.rst``

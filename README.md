@@ -36,7 +36,7 @@ release 1.2 stay in `eco/`, outside `make` and CI, and run at f801b1b.
 | 1.0 | 306ae6d | R6, F6, F6r (`runs/route-6.rst`) | not signed off: SIGNOFF FAIL, and the own clock report failed (3.659 ns insertion, 0.697 ns skew at the slow corner) | first release |
 | 1.1 | 6c5f591 | R8, F8, F8r (`runs/route-7.rst`) | signed off: SIGNOFF PASS (F8), own checks 10 of 10 passed; release bars SIGNOFF PASS (F8r) | clock trees rebuilt at the tree stage, 9.5 pF on `sdram_dq`, a slew round after the last ECO round |
 | 1.2 | f801b1b | E1, F10, F10r (`runs/eco-1.rst`) | signed off: SIGNOFF PASS (F10), own checks 10 of 10 passed; release bars SIGNOFF PASS (F10r) | sticky sync-lost bits `STATUS[15:14]`, as a functional ECO on the release 1.1 database |
-| 1.3 | d64fedd | R13, F13 (`runs/route-8.rst`, `runs/route-9.rst`) | signed off: SIGNOFF PASS (F13), own checks 10 of 10 passed; no release-bar run | last lines of a frame kept across the frame start, shadow load at the frame start entry, free-running line length, SPI frames cut by `rst_n` ignored, qualified entry for the returned parameter set; laid out again from `rtl/`, with clock gate copies at the tree stage, an AFE clock stage and last timing rounds after the ECO rounds |
+| 1.3 | d64fedd | R13, F13, F13r (`runs/route-8.rst`, `runs/route-9.rst`) | signed off: SIGNOFF PASS (F13), own checks 10 of 10 passed; release bars SIGNOFF PASS (F13r) | last lines of a frame kept across the frame start, shadow load at the frame start entry, free-running line length, SPI frames cut by `rst_n` ignored, qualified entry for the returned parameter set; laid out again from `rtl/`, with clock gate copies at the tree stage, an AFE clock stage and last timing rounds after the ECO rounds |
 
 Release 1.1 changes these against 1.0:
 
@@ -135,7 +135,9 @@ RTL freeze), and its layout is built again from synthesis (R12, finished as R13)
 **Release 1.3 is signed off.** `make signoff SIGNOFF_FLAGS=--record` in a
 checkout of d64fedd gave SIGNOFF PASS (F13, 29 checks passed, DRC with the
 extra rules in 4030 s and LVS in 1562 s) and passed all ten own checks, and
-`signoff/pending` is empty. `runs/signoff.csv` holds F13's figures. `make
+`signoff/pending` is empty. `runs/signoff.csv` holds F13's figures.
+`signoff run --release` on R13 after F13, alone (F13r, at 8ac906a), gave
+SIGNOFF PASS with 30 checks passed, the record check among them. `make
 handoff` was not run on R13.
 
 Not done as asked: R13 was not built from an empty folder. Its folder held
@@ -160,7 +162,7 @@ Known weaknesses: the eight runs of `edge_cases_tb` are an extra bench, which
 the coverage and mutants checks run but the bench and gate-simulation checks
 and the release bars do not. Two surviving mutants have no proof and no
 stronger test: `in_burst` kept through a soft reset (`burst_phase`), whose
-proof stayed undecided, and `diff_slot` without reset, which was proved only
+proof was stopped undecided, and `diff_slot` without reset, which was proved only
 on a copy of the comb's stages (`runs/route-9.rst`). The commits after d64fedd
 change documents, run records and `runs/signoff.csv` (recorded by F13).
 
