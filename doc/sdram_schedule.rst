@@ -308,8 +308,8 @@ read before the write within a lane.
 A frame buffer's valid bit is cleared by ``rst_n``, ``bist_active``, the
 lane's ``lane_hold`` and ``invalidate``, the lane's ``frame_start`` for that
 buffer, and any dropped write-back to that buffer. It is set when a write-back
-with ``wr_last`` to that buffer completes and no write-back to it has been
-dropped since the frame started.
+with ``wr_last`` to that buffer completes and neither a dropped write-back to
+it nor a clear of the lane's bits has come since the frame started.
 
 Verification
 ------------

@@ -302,7 +302,8 @@ frame into it, and set when the write-back of that frame's last active line
 completes with no write-back of the frame dropped. All valid bits are cleared
 by ``rst_n``, by SDRAM initialization and by BIST. A lane's two bits are
 cleared by its soft reset, by a change of its frame geometry and by its loss of
-sync. A frame ``f`` is filtered only if buffer ``(f+1) mod 2`` is valid when the
+sync. After such a clear only a frame that starts later can set a valid bit. A
+frame ``f`` is filtered only if buffer ``(f+1) mod 2`` is valid when the
 lane requests the reference of its first active line. Otherwise the lane makes
 no reference reads in that frame and passes the input through.
 
