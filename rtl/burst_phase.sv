@@ -16,9 +16,7 @@ module burst_phase (
   input  logic [31:0] nco_increment,
 
   input  logic        active_line_start,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [9:0]  active_line,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0]  active_slot,
 
   input  logic [1:0]  beta_slot,
   output logic [15:0] beta
@@ -199,7 +197,7 @@ module burst_phase (
       end
       if (active_line_start) begin
         file_pending <= 1'b1;
-        file_slot    <= active_line[1:0];
+        file_slot    <= active_slot;
       end
     end
   end

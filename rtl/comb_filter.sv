@@ -13,6 +13,7 @@ module comb_filter (
   input  logic [15:0]        in_entry,
   input  logic [9:0]         comb_threshold,
   input  logic               issue_enable,
+  input  logic               first_line_enable,
   input  logic [16:0]        bist_bus,
 
   output logic               line_start,
@@ -21,6 +22,8 @@ module comb_filter (
   output logic               active_line_start,
   output logic [9:0]         active_line,
   output logic               active_last,
+  output logic [1:0]         active_slot,
+  output logic               previous_frame_held,
   output logic               proc_start,
   output logic [9:0]         proc_line,
   output logic               proc_last,
@@ -40,6 +43,9 @@ module comb_filter (
   logic        line_closed;
   logic [9:0]  closed_line;
   logic        closed_last;
+  logic [1:0]  closed_slot;
+  logic        closed_parity;
+  logic        frame_parity;
   logic [10:0] closed_length;
   logic [8:0]  closed_words;
   logic [9:0]  written_line;
@@ -80,9 +86,13 @@ module comb_filter (
     .active_line_start (active_line_start),
     .active_line       (active_line),
     .active_last       (active_last),
+    .active_slot       (active_slot),
+    .frame_parity      (frame_parity),
     .line_closed       (line_closed),
     .closed_line       (closed_line),
     .closed_last       (closed_last),
+    .closed_slot       (closed_slot),
+    .closed_parity     (closed_parity),
     .closed_length     (closed_length),
     .closed_words      (closed_words),
     .written_line      (written_line),
@@ -131,6 +141,9 @@ module comb_filter (
     .line_closed   (line_closed),
     .closed_line   (closed_line),
     .closed_last   (closed_last),
+    .closed_slot   (closed_slot),
+    .closed_parity (closed_parity),
+    .frame_parity  (frame_parity),
     .closed_length (closed_length),
     .closed_words  (closed_words),
     .written_line  (written_line),
@@ -142,7 +155,9 @@ module comb_filter (
     .read_addr1    (read_addr1),
     .read_data0    (read_data0[59:0]),
     .read_data1    (read_data1[59:0]),
-    .issue_enable  (issue_enable),
+    .issue_enable        (issue_enable),
+    .first_line_enable   (first_line_enable),
+    .previous_frame_held (previous_frame_held),
     .proc_start    (proc_start),
     .proc_line     (proc_line),
     .proc_last     (proc_last),

@@ -3,7 +3,9 @@
 // previous line has been issued. Three word streams read lines p-1, p and p+1 from the
 // slots, each holding the word in use and one prefetched word, and give way to the
 // writer on their memory. One sample of each line is issued per cycle while
-// issue_enable is high and all three words are present.
+// issue_enable is high and all three words are present. The first line of a new
+// frame waits for first_line_enable, so that the parameters behind the comb change
+// only after the frame before has left the pipeline.
 module line_memory_reader (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,6 +17,9 @@ module line_memory_reader (
   input  logic        line_closed,
   input  logic [9:0]  closed_line,
   input  logic        closed_last,
+  input  logic [1:0]  closed_slot,
+  input  logic        closed_parity,
+  input  logic        frame_parity,
   input  logic [10:0] closed_length,
   input  logic [8:0]  closed_words,
   input  logic [9:0]  written_line,
@@ -31,6 +36,8 @@ module line_memory_reader (
 
   // Processing
   input  logic        issue_enable,
+  input  logic        first_line_enable,
+  output logic        previous_frame_held,
   output logic        proc_start,
   output logic [9:0]  proc_line,
   output logic        proc_last,
@@ -49,17 +56,22 @@ module line_memory_reader (
   logic        ready_valid;
   logic [9:0]  ready_line;
   logic        ready_last;
+  logic [1:0]  ready_slot;
+  logic        ready_parity;
   logic [10:0] ready_length;
   logic [8:0]  ready_words;
 
   logic        pending_valid;
   logic [9:0]  pending_line;
   logic        pending_last;
+  logic [1:0]  pending_slot;
+  logic        pending_parity;
   logic [10:0] pending_length;
   logic [8:0]  pending_words;
 
   logic        busy;
   logic [1:0]  line_slot;
+  logic        line_parity;
   logic [8:0]  line_words;
   logic [10:0] remaining;
   logic [2:0]  field;
@@ -108,24 +120,28 @@ module line_memory_reader (
   // held when frame lock is lost are dropped, so none of them reaches the next
   // locked frame.
   assign abort = soft_reset || !frame_locked;
-  assign start = pending_valid && !busy && !abort;
+  assign start = pending_valid && !busy && !abort && (pending_parity != frame_parity || first_line_enable);
+
+  assign previous_frame_held = (busy && line_parity != frame_parity)
+                            || (pending_valid && pending_parity != frame_parity)
+                            || (ready_valid && ready_parity != frame_parity);
 
   // Neighbour slots, mirrored at the first and last active line
   assign first_line = (pending_line == 10'd0);
 
   always_comb begin
     if (first_line && pending_last) begin
-      slot_above = pending_line[1:0];
-      slot_below = pending_line[1:0];
+      slot_above = pending_slot;
+      slot_below = pending_slot;
     end else if (first_line) begin
-      slot_above = pending_line[1:0] + 2'd1;
-      slot_below = pending_line[1:0] + 2'd1;
+      slot_above = pending_slot + 2'd1;
+      slot_below = pending_slot + 2'd1;
     end else if (pending_last) begin
-      slot_above = pending_line[1:0] - 2'd1;
-      slot_below = pending_line[1:0] - 2'd1;
+      slot_above = pending_slot - 2'd1;
+      slot_below = pending_slot - 2'd1;
     end else begin
-      slot_above = pending_line[1:0] - 2'd1;
-      slot_below = pending_line[1:0] + 2'd1;
+      slot_above = pending_slot - 2'd1;
+      slot_below = pending_slot + 2'd1;
     end
   end
 
@@ -135,11 +151,15 @@ module line_memory_reader (
       ready_valid    <= 1'b0;
       ready_line     <= '0;
       ready_last     <= 1'b0;
+      ready_slot     <= '0;
+      ready_parity   <= 1'b0;
       ready_length   <= '0;
       ready_words    <= '0;
       pending_valid  <= 1'b0;
       pending_line   <= '0;
       pending_last   <= 1'b0;
+      pending_slot   <= '0;
+      pending_parity <= 1'b0;
       pending_length <= '0;
       pending_words  <= '0;
     end else if (abort) begin
@@ -150,6 +170,8 @@ module line_memory_reader (
         ready_valid  <= 1'b1;
         ready_line   <= closed_line;
         ready_last   <= closed_last;
+        ready_slot   <= closed_slot;
+        ready_parity <= closed_parity;
         ready_length <= closed_length;
         ready_words  <= closed_words;
       end
@@ -163,6 +185,8 @@ module line_memory_reader (
         pending_valid  <= 1'b1;
         pending_line   <= closed_line;
         pending_last   <= closed_last;
+        pending_slot   <= closed_slot;
+        pending_parity <= closed_parity;
         pending_length <= closed_length;
         pending_words  <= closed_words;
       end else if (line_start && ready_valid) begin
@@ -170,6 +194,8 @@ module line_memory_reader (
         pending_valid  <= 1'b1;
         pending_line   <= ready_line;
         pending_last   <= ready_last;
+        pending_slot   <= ready_slot;
+        pending_parity <= ready_parity;
         pending_length <= ready_length;
         pending_words  <= ready_words;
       end
@@ -298,7 +324,7 @@ module line_memory_reader (
 
       if (start) begin
         stream_slot[0] <= slot_above;
-        stream_slot[1] <= pending_line[1:0];
+        stream_slot[1] <= pending_slot;
         stream_slot[2] <= slot_below;
         stream_live[0] <= first_line && !pending_last;
         stream_live[1] <= 1'b0;
@@ -312,6 +338,7 @@ module line_memory_reader (
     if (!rst_n) begin
       busy        <= 1'b0;
       line_slot   <= '0;
+      line_parity <= 1'b0;
       line_words  <= '0;
       remaining   <= '0;
       field       <= '0;
@@ -320,7 +347,8 @@ module line_memory_reader (
       busy <= 1'b0;
     end else if (start) begin
       busy        <= 1'b1;
-      line_slot   <= pending_line[1:0];
+      line_slot   <= pending_slot;
+      line_parity <= pending_parity;
       line_words  <= pending_words;
       remaining   <= pending_length;
       field       <= '0;

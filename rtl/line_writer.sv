@@ -1,5 +1,7 @@
 // Comb line memory writer: packs six active samples per word, one sample per cycle.
-// Lines are numbered from the frame start, and active line p goes to slot p mod 4.
+// Lines are numbered from the frame start. Slots are taken in turn across frame
+// starts, so the next frame's first line never lands in the slot of a line that
+// the reader still needs, and each line is tagged with the parity of its frame.
 // A word is written when it is full, and the last, partial word of a line when the
 // active window ends. The status outputs lag the write port by one cycle, so a
 // word that they report as written is already in the memory.
@@ -21,11 +23,15 @@ module line_writer (
   output logic        active_line_start,
   output logic [9:0]  active_line,
   output logic        active_last,
+  output logic [1:0]  active_slot,
+  output logic        frame_parity,
 
   // Completed line
   output logic        line_closed,
   output logic [9:0]  closed_line,
   output logic        closed_last,
+  output logic [1:0]  closed_slot,
+  output logic        closed_parity,
   output logic [10:0] closed_length,
   output logic [8:0]  closed_words,
 
@@ -51,6 +57,7 @@ module line_writer (
 
   logic        window_open;
   logic [9:0]  line_index;
+  logic [1:0]  line_slot;
   logic        line_last;
   logic [2:0]  field;
   logic [49:0] pack;
@@ -64,6 +71,7 @@ module line_writer (
   logic        word_full;
   logic        flush_word;
   logic [9:0]  next_index;
+  logic [1:0]  next_slot;
 
   // Entry register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,11 +114,15 @@ module line_writer (
     end
   end
 
+  assign next_slot = close_window ? line_slot + 2'd1 : line_slot;
+
   // Packing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open  <= 1'b0;
       line_index   <= '0;
+      line_slot    <= '0;
+      frame_parity <= 1'b0;
       line_last    <= 1'b0;
       field        <= '0;
       pack         <= '0;
@@ -119,6 +131,8 @@ module line_writer (
     end else if (soft_reset) begin
       window_open  <= 1'b0;
       line_index   <= '0;
+      line_slot    <= '0;
+      frame_parity <= 1'b0;
       line_last    <= 1'b0;
       field        <= '0;
       pack         <= '0;
@@ -126,6 +140,10 @@ module line_writer (
       sample_count <= '0;
     end else begin
       line_index <= next_index;
+      line_slot  <= next_slot;
+      if (entry_valid && entry_frame_start) begin
+        frame_parity <= !frame_parity;
+      end
 
       if (close_window) begin
         window_open <= 1'b0;
@@ -178,7 +196,7 @@ module line_writer (
     end else begin
       write <= !soft_reset && (word_full || flush_word);
       if (word_full || flush_word) begin
-        write_slot <= line_index[1:0];
+        write_slot <= line_slot;
         write_word <= word_count[7:0];
         write_data <= word_full ? {entry_sample, pack} : {10'd0, pack};
       end
@@ -194,9 +212,12 @@ module line_writer (
       active_line_start <= 1'b0;
       active_line       <= '0;
       active_last       <= 1'b0;
+      active_slot       <= '0;
       line_closed       <= 1'b0;
       closed_line       <= '0;
       closed_last       <= 1'b0;
+      closed_slot       <= '0;
+      closed_parity     <= 1'b0;
       closed_length     <= '0;
       closed_words      <= '0;
     end else begin
@@ -210,10 +231,13 @@ module line_writer (
       if (open_window) begin
         active_line <= next_index;
         active_last <= entry_last_line;
+        active_slot <= next_slot;
       end
       if (close_window) begin
         closed_line   <= line_index;
         closed_last   <= line_last;
+        closed_slot   <= line_slot;
+        closed_parity <= frame_parity;
         closed_length <= sample_count;
         closed_words  <= word_count + {8'd0, flush_word};
       end

@@ -190,6 +190,9 @@ module video_lane
   logic               geometry_changed;
   logic               active_line_start;
   logic [9:0]         active_line;
+  logic [1:0]         active_slot;
+  logic               first_line_enable;
+  logic               previous_frame_held;
   logic               proc_start;
   logic [9:0]         proc_line;
   logic               proc_last;
@@ -212,7 +215,8 @@ module video_lane
     .in_valid          (input_valid),
     .in_entry          (input_entry),
     .comb_threshold    (line_params.comb_threshold),
-    .issue_enable      (issue_enable),
+    .issue_enable        (issue_enable),
+    .first_line_enable   (first_line_enable),
     .bist_bus          (bist_bus),
     .line_start        (),
     .frame_start       (writer_frame_start),
@@ -220,6 +224,8 @@ module video_lane
     .active_line_start (active_line_start),
     .active_line       (active_line),
     .active_last       (),
+    .active_slot         (active_slot),
+    .previous_frame_held (previous_frame_held),
     .proc_start        (proc_start),
     .proc_line         (proc_line),
     .proc_last         (proc_last),
@@ -243,23 +249,46 @@ module video_lane
     .blank_level       (core_params.blank_level),
     .nco_increment     (core_params.nco_increment),
     .active_line_start (active_line_start),
-    .active_line       (active_line),
+    .active_slot       (active_slot),
     .beta_slot         (beta_slot),
     .beta              (beta)
   );
 
   // Parameters of the lines in processing
-  // The last lines of a frame are still processed after the next frame start,
-  // so everything behind the line memory changes to the new frame's set only at
-  // the first active sample of its line 0. The frames' non-active lines keep the
-  // two apart, and the demodulator's start phase settles in that time.
+  // The last lines of a frame are still processed after the next frame start, so
+  // the new frame's set is loaded only once no line of the frame before is held
+  // in the comb and no sample of it is in flight. Its first line then waits 27
+  // cycles, two periods of the demodulator's start phase product.
   // The filter's tables are held on the back-end group clock, so that each
   // scan group keeps a quarter of the flops.
-  logic line_params_load;
+  logic [5:0]  in_flight;
+  logic        line_params_load;
+  logic        line_params_due;
+  logic [4:0]  line_params_settle;
   logic [63:0] line_k_table_y;
   logic [63:0] line_k_table_c;
 
-  assign line_params_load = core_soft_reset || (active_line_start && active_line == 10'd0);
+  assign line_params_load  = core_soft_reset
+                          || (line_params_due && !previous_frame_held && in_flight == 6'd0 && !issue);
+  assign first_line_enable = !line_params_due && line_params_settle == 5'd0;
+
+  always_ff @(posedge clk_front or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      line_params_due    <= 1'b0;
+      line_params_settle <= '0;
+    end else begin
+      if (writer_frame_start && !core_soft_reset) begin
+        line_params_due <= 1'b1;
+      end else if (line_params_load) begin
+        line_params_due <= 1'b0;
+      end
+      if (line_params_load) begin
+        line_params_settle <= 5'd27;
+      end else if (line_params_settle != 5'd0) begin
+        line_params_settle <= line_params_settle - 5'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk_front or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -545,8 +574,6 @@ module video_lane
   // registered, it misses the pixel pushed in its own cycle, and the comb reports
   // an issue one cycle after it acts on the enable. The bound of 27 therefore
   // keeps samples in flight plus FIFO entries at 29 or fewer.
-  logic [5:0] in_flight;
-
   always_ff @(posedge clk_back or negedge rst_core_n) begin
     if (!rst_core_n) begin
       in_flight    <= '0;
