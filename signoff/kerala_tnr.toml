@@ -165,4 +165,5 @@ files = ["tb/afe_source.sv", "tb/video_checker.sv", "tb/spi_host.sv", "tb/sdram_
 timescale = "1ns/1ps"
 plusargs = ["+test=last_lines +lane=0", "+test=last_lines +lane=1 +after=1", "+test=nco_change +lane=0",
             "+test=blank_change +lane=1", "+test=soft_reset_set +lane=0", "+test=soft_reset_set +lane=1",
-            "+test=spi_reset +sclk=low", "+test=spi_reset +sclk=high"]
+            "+test=spi_reset +sclk=low", "+test=spi_reset +sclk=high", "+test=first_line_change +lane=0 +lines=6",
+            "+test=first_line_change +lane=1 +lines=9", "+test=first_line_set +lane=0 +lines=7"]

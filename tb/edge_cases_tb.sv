@@ -21,16 +21,18 @@ module edge_cases_tb;
   localparam logic [6:0] SYNC_THRESHOLD    = 7'h07;
   localparam logic [6:0] SYNC_WIDTHS       = 7'h08;
   localparam logic [6:0] BLANK_LEVEL       = 7'h09;
+  localparam logic [6:0] LUMA_GAIN         = 7'h0A;
   localparam logic [6:0] NCO_INCREMENT_LO  = 7'h0C;
   localparam logic [6:0] NCO_INCREMENT_HI  = 7'h0D;
+  localparam logic [6:0] HUE               = 7'h0E;
   localparam logic [6:0] FILTER_CONTROL    = 7'h1B;
 
   // Reset values and fixed settings of the lane registers
   localparam int RESET_LINE_LENGTH  = 3300;
   localparam int RESET_ACTIVE_START = 360;
-  localparam int LUMA_GAIN          = 85;
+  localparam int RESET_LUMA_GAIN    = 85;
   localparam int CHROMA_GAIN        = 128;
-  localparam int HUE                = 0;
+  localparam int RESET_HUE          = 0;
   localparam int COMB_THRESHOLD     = 16;
   localparam int CHROMA_TAPS        = 5;
 
@@ -117,6 +119,15 @@ module edge_cases_tb;
   longint frame_nco [0:15];
   longint camera_nco [0:15];
 
+  // Geometry, demodulator settings and picture of each frame. The picture
+  // of a frame can be rolled down by some lines, so that its lines differ
+  // from those of the frame before in the same comb slots.
+  int frame_first_line [0:15];
+  int frame_active_start [0:15];
+  int frame_hue [0:15];
+  int frame_luma_gain [0:15];
+  int frame_roll [0:15];
+
   int sine_table [0:255];
   int cordic_step [0:13];
 
@@ -129,6 +140,8 @@ module edge_cases_tb;
   int line_sav [0:4095];
   int line_body [0:4095];
   bit line_blank [0:4095];
+  logic [7:0] active_bytes [0:63][0:255];
+  int actives_seen;
 
   // SDRAM bursts per bank and row
   int open_row [0:3];
@@ -318,6 +331,7 @@ module edge_cases_tb;
     body_count = 0;
     sav_edge = 0;
     lines_seen = 0;
+    actives_seen = 0;
     recent = '{8'h10, 8'h10, 8'h10, 8'h10};
   end
 
@@ -332,10 +346,16 @@ module edge_cases_tb;
       end else if (in_body) begin
         line_sav[lines_seen % 4096] = sav_edge;
         line_body[lines_seen % 4096] = body_count - 3;
+        if (!line_blank[lines_seen % 4096]) begin
+          actives_seen++;
+        end
         lines_seen++;
         in_body = 0;
       end
     end else if (in_body) begin
+      if (!line_blank[lines_seen % 4096] && body_count < 256) begin
+        active_bytes[actives_seen % 64][body_count] = recent[3];
+      end
       body_count++;
     end
   end
@@ -496,7 +516,8 @@ module edge_cases_tb;
 
   // One line of the camera, ending in the sync pulse of the next line.
   // Luma sits at blank + 3 x (Y - 16) and chroma at unit scale.
-  task automatic camera_line(inout int at, input int number, input int p, input bit vertical, input longint nco);
+  task automatic camera_line(inout int at, input int number, input int p, input bit vertical, input longint nco,
+                             input int start);
     real angle;
     real level;
     int y;
@@ -510,8 +531,8 @@ module edge_cases_tb;
       if (x >= burst_start && x < burst_start + burst_length) begin
         level = level - BURST_AMPLITUDE * $sin(angle);
       end
-      if (p >= 0 && x >= active_start && x < active_start + active_length) begin
-        picture(p, x - active_start, y, cb, cr);
+      if (p >= 0 && x >= start && x < start + active_length) begin
+        picture(p, x - start, y, cb, cr);
         level = CAMERA_BLANK + 3 * (y - 16) + (cb - 128) * $sin(angle) + (cr - 128) * $cos(angle);
       end
       if (x >= line_length - pulse) begin
@@ -529,21 +550,21 @@ module edge_cases_tb;
     int at;
     int p;
     at = 0;
-    camera_line(at, frame_lines - 2, -1, 0, camera_nco[0]);
-    camera_line(at, frame_lines - 1, -1, 1, camera_nco[0]);
-    for (int f = 0; f < frames; f++) begin
-      for (int n = 0; n < frame_lines; n++) begin
-        p = n >= first_line && n < first_line + active_lines ? n - first_line : -1;
-        camera_line(at, n, p, n == frame_lines - 1, camera_nco[f]);
+    camera_line(at, frame_lines - 2, -1, 0, camera_nco[0], frame_active_start[0]);
+    camera_line(at, frame_lines - 1, -1, 1, camera_nco[0], frame_active_start[0]);
+    for (int f = 0; f <= frames; f++) begin
+      for (int n = 0; n < (f < frames ? frame_lines : tail); n++) begin
+        p = n >= frame_first_line[f] && n < frame_first_line[f] + active_lines ? n - frame_first_line[f] : -1;
+        camera_line(at, n, p < 0 ? -1 : p + frame_roll[f], f < frames && n == frame_lines - 1, camera_nco[f],
+                    frame_active_start[f]);
       end
-    end
-    for (int n = 0; n < tail; n++) begin
-      p = n >= first_line && n < first_line + active_lines ? n - first_line : -1;
-      camera_line(at, n, p, 0, camera_nco[frames]);
     end
     u_source.sample_count = at;
     u_source.set_sync(128, HSYNC_MIN, VSYNC_MIN);
-    u_source.set_geometry(active_start, first_line, active_lines);
+    u_source.set_geometry(frame_active_start[0], frame_first_line[0], active_lines);
+    for (int f = 1; f <= frames; f++) begin
+      u_source.change_geometry(f, frame_first_line[f], active_lines);
+    end
     u_source.idle_level = 10'(CAMERA_BLANK);
     u_source.build_index();
 
@@ -620,7 +641,7 @@ module edge_cases_tb;
   endfunction
 
   function automatic int sample_at(input int frame, input int p, input int x);
-    return int'(u_source.samples[u_source.sample_of(frame, first_line + p) + x]);
+    return int'(u_source.samples[u_source.sample_of(frame, frame_first_line[frame] + p) + x]);
   endfunction
 
   // Pass-through bytes of active line p of a frame into the checker's table
@@ -653,24 +674,26 @@ module edge_cases_tb;
     int base;
     int blank;
     longint nco;
+    int start;
     taps = '{1, 4, 6, 4, 1};
     blank = frame_blank[frame];
     nco = frame_nco[frame];
+    start = frame_active_start[frame];
 
     // Comb and luma, with the frame's first and last lines mirrored
     above = p > 0 ? p - 1 : p + 1 < active_lines ? p + 1 : p;
     below = p + 1 < active_lines ? p + 1 : above;
     for (int j = 0; j < active_length; j++) begin
-      s0 = sample_at(frame, above, active_start + j);
-      s1 = sample_at(frame, p, active_start + j);
-      s2 = sample_at(frame, below, active_start + j);
+      s0 = sample_at(frame, above, start + j);
+      s1 = sample_at(frame, p, start + j);
+      s2 = sample_at(frame, below, start + j);
       d02 = absolute(s0 - s2);
       c3 = (2 * s1 - s0 - s2) >>> 2;
       cu = (s1 - s0) >>> 1;
       cd = (s1 - s2) >>> 1;
       chroma = d02 <= COMB_THRESHOLD ? c3 : absolute(cu) <= absolute(cd) ? cu : cd;
       c[j] = chroma;
-      y_out[j] = clamp(16 + (((s1 - chroma - blank) * LUMA_GAIN + 128) >>> 8), 1, 254);
+      y_out[j] = clamp(16 + (((s1 - chroma - blank) * frame_luma_gain[frame] + 128) >>> 8), 1, 254);
     end
 
     // Burst phase
@@ -686,7 +709,7 @@ module edge_cases_tb;
 
     // Mixers, low-pass filter and 4:2:2
     for (int j = 0; j < active_length; j++) begin
-      psi = int'(((theta(active_start + j, nco) >> 16) + beta + HUE) & 65535);
+      psi = int'(((theta(start + j, nco) >> 16) + beta + frame_hue[frame]) & 65535);
       u[j] = longint'(c[j]) * sine(psi >> 8);
       v[j] = longint'(c[j]) * cosine(psi >> 8);
     end
@@ -720,6 +743,55 @@ module edge_cases_tb;
     end
     if (seen != valid) begin
       report($sformatf("frame %0d: lane %0d frame buffer valid bits %b, expected %b", frame, lane, seen, valid));
+    end
+  endtask
+
+  // Frame lock and valid bits of the lane, with no underflow or sync loss
+  task automatic check_status(input int frame, input logic [1:0] valid);
+    logic [15:0] status;
+    logic [1:0] seen;
+    read_register(STATUS, status);
+    seen = lane == 0 ? status[5:4] : status[7:6];
+    $display("frame %0d: STATUS %04x", frame, status);
+    if ((status & locked_bit()) == 0) begin
+      report($sformatf("lane %0d not frame locked in frame %0d", lane, frame));
+    end
+    if (seen != valid) begin
+      report($sformatf("frame %0d: lane %0d frame buffer valid bits %b, expected %b", frame, lane, seen, valid));
+    end
+    if (status[12 + lane] || status[14 + lane]) begin
+      report($sformatf("frame %0d: STATUS %04x shows an underflow or a sync loss of lane %0d", frame, status, lane));
+    end
+  endtask
+
+  // Every byte of active line p of a frame as the port sent it, against the
+  // expected line. Lines are counted in the order they came out from first on.
+  task automatic check_line(input int first, input int frame, input int p, input string what);
+    int line;
+    int base;
+    int wrong;
+    string listed;
+    line = first + frame * active_lines + p;
+    if (line >= actives_seen || actives_seen - line > 64) begin
+      report($sformatf("frame %0d line %0d (%s) is not among the last 64 active lines out", frame, p, what));
+      return;
+    end
+    base = (frame * active_lines + p) * 2 * active_length;
+    wrong = 0;
+    listed = "";
+    for (int b = 0; b < 2 * active_length; b++) begin
+      if (active_bytes[line % 64][b] !== u_video.pass_bytes[base + b]) begin
+        if (wrong < 6) begin
+          listed = {listed, $sformatf(" %0d:%02x/%02x", b, active_bytes[line % 64][b], u_video.pass_bytes[base + b])};
+        end
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      report($sformatf("frame %0d line %0d (%s): %0d of %0d bytes differ, byte:seen/expected%s", frame, p, what, wrong,
+                       2 * active_length, listed));
+    end else begin
+      $display("frame %0d line %0d (%s): all %0d bytes as expected", frame, p, what, 2 * active_length);
     end
   endtask
 
@@ -758,6 +830,8 @@ module edge_cases_tb;
       frame_blank[f] = CAMERA_BLANK;
       frame_nco[f] = 64'h4000_0000;
       camera_nco[f] = 64'h4000_0000;
+      frame_first_line[f] = first_line;
+      frame_active_start[f] = active_start;
     end
     watchdog_us = 800.0;
 
@@ -877,6 +951,8 @@ module edge_cases_tb;
       frame_blank[f] = f > change ? new_blank : old_blank;
       frame_nco[f] = f > change ? new_nco : old_nco;
       camera_nco[f] = frame_nco[f];
+      frame_first_line[f] = first_line;
+      frame_active_start[f] = active_start;
     end
     watchdog_us = 800.0;
 
@@ -911,6 +987,128 @@ module edge_cases_tb;
              lane, what, change, u_video.lines_done);
   endtask
 
+  // FIRST_ACTIVE_LINE 4 to 0 written in the middle of frame 1, alone or with
+  // ACTIVE_START and new demodulator settings. Line 0 of frame 2 then comes
+  // right after the last active line of frame 1, while that line is still
+  // being processed and sent. It must come out whole with frame 1's settings,
+  // and frame 2 takes the new ones from its line 0 on. With TNR_ENABLE clear
+  // every line is the pass-through picture, compared byte for byte. Frames 2
+  // and 3 carry the picture rolled down by two lines, because line 0 would
+  // otherwise repeat line 4 or 8 of frame 1 and hide a slot overwritten too
+  // early.
+  task automatic run_first_line_change(input bit with_settings);
+    int frames;
+    int change;
+    int first_active;
+    int new_start;
+    int new_hue;
+    int new_gain;
+    longint new_nco;
+    logic [15:0] late;
+    logic [15:0] dropped;
+    string what;
+    if (!$value$plusargs("lines=%d", active_lines)) begin
+      active_lines = 6;
+    end
+    frames = 4;
+    change = 1;
+    line_length = 260;
+    active_start = 28;
+    active_length = 64;
+    first_line = 4;
+    burst_start = 4;
+    burst_length = 16;
+    frame_lines = first_line + active_lines;
+    new_start = with_settings ? 44 : active_start;
+    new_hue = with_settings ? 16'h2000 : RESET_HUE;
+    new_gain = with_settings ? 96 : RESET_LUMA_GAIN;
+    new_nco = with_settings ? 64'h3C00_0000 : 64'h4000_0000;
+    for (int f = 0; f < 16; f++) begin
+      frame_blank[f] = CAMERA_BLANK;
+      frame_nco[f] = f > change ? new_nco : 64'h4000_0000;
+      camera_nco[f] = frame_nco[f];
+      frame_first_line[f] = f > change ? 0 : first_line;
+      frame_active_start[f] = f > change ? new_start : active_start;
+      frame_hue[f] = f > change ? new_hue : RESET_HUE;
+      frame_luma_gain[f] = f > change ? new_gain : RESET_LUMA_GAIN;
+      frame_roll[f] = f > change ? 2 : 0;
+    end
+    watchdog_us = 800.0;
+
+    pulse_reset(200.0);
+    write_geometry();
+    write_lane(FILTER_CONTROL, 16'h0000);
+    build_stream(frames, 0);
+    wait_ready();
+    wait_geometry();
+    release_lane();
+    u_video.restart(RULE_PASS);
+    first_active = actives_seen;
+    u_source.start(0);
+
+    // The source times each line event from ACTIVE_START, so it takes the new
+    // value between the last line start of frame 1 and the first of frame 2
+    fork
+      begin
+        wait_line(change, frame_lines - 1);
+        u_source.active_start = new_start;
+      end
+    join_none
+
+    // New set, all of it written in frame 1
+    wait_line(change, with_settings ? 1 : frame_lines / 2);
+    write_lane(FIRST_ACTIVE_LINE, 16'h0000);
+    if (with_settings) begin
+      write_lane(ACTIVE_START, 16'(new_start));
+      write_lane(HUE, 16'(new_hue));
+      write_lane(LUMA_GAIN, 16'(new_gain));
+      write_lane(NCO_INCREMENT_HI, 16'(new_nco >> 16));
+    end
+    if (u_source.frame_now() != change || u_source.line_number_now() >= frame_lines - 1) begin
+      report($sformatf("the new set ended in line %0d of frame %0d, not before the last line of frame %0d",
+                       u_source.line_number_now(), u_source.frame_now(), change));
+    end
+
+    // The new geometry clears the valid bits at the start of frame 2, and the
+    // write-back of frame 1's last line, which ends after that, sets none.
+    // Frame 2 makes no reference reads, and frame 3 reads its reference from
+    // frame 2.
+    wait_line(change + 1, 2);
+    check_status(change + 1, 2'b00);
+    wait_line(change + 2, 2);
+    check_status(change + 2, 2'b01);
+    wait_line(change + 2, active_lines);
+    for (int row = 0; row < active_lines; row++) begin
+      if (read_bursts[bank(0)][row] != 4 || read_bursts[bank(1)][row] != 0) begin
+        report($sformatf("active line %0d: %0d and %0d reference read bursts from frame buffers 0 and 1 in frames 0 to 3, expected 4 and 0",
+                         row, read_bursts[bank(0)][row], read_bursts[bank(1)][row]));
+      end
+    end
+
+    wait_stream_end();
+    expect_lines(frames * active_lines);
+    check_line(first_active, change, active_lines - 1, "last line of the old set");
+    for (int f = change + 1; f < frames; f++) begin
+      check_line(first_active, f, 0, "new set");
+      check_line(first_active, f, 1, "new set");
+    end
+    for (int row = 0; row < active_lines; row++) begin
+      if (write_bursts[bank(0)][row] != 4 || write_bursts[bank(1)][row] != 4) begin
+        report($sformatf("active line %0d: %0d and %0d write bursts into frame buffers 0 and 1, expected 4 and 4", row,
+                         write_bursts[bank(0)][row], write_bursts[bank(1)][row]));
+      end
+    end
+    read_register(LATE_COUNT, late);
+    read_register(DROP_COUNT, dropped);
+    if ((lane == 0 ? late[7:0] : late[15:8]) != 0 || (lane == 0 ? dropped[7:0] : dropped[15:8]) != 0) begin
+      report($sformatf("late count %0d, dropped count %0d, expected none", lane == 0 ? late[7:0] : late[15:8],
+                       lane == 0 ? dropped[7:0] : dropped[15:8]));
+    end
+    what = with_settings ? ", ACTIVE_START 28 to 44, HUE, LUMA_GAIN and NCO_INCREMENT" : "";
+    $display("lane %0d, %0d active lines, FIRST_ACTIVE_LINE 4 to 0%s in frame %0d: %0d active lines out", lane,
+             active_lines, what, change, u_video.lines_done);
+  endtask
+
   // A geometry written in soft reset, the last register about 30 us before a
   // free-running line reference. The whole set must be in use from that
   // reference on, so 45 us after the last write the port runs lines of the
@@ -937,6 +1135,8 @@ module edge_cases_tb;
       frame_blank[f] = CAMERA_BLANK;
       frame_nco[f] = 64'h4000_0000;
       camera_nco[f] = 64'h4000_0000;
+      frame_first_line[f] = first_line;
+      frame_active_start[f] = active_start;
     end
     watchdog_us = 800.0;
 
@@ -1124,6 +1324,11 @@ module edge_cases_tb;
         write_bursts[b][row] = 0;
       end
     end
+    for (int f = 0; f < 16; f++) begin
+      frame_hue[f] = RESET_HUE;
+      frame_luma_gain[f] = RESET_LUMA_GAIN;
+      frame_roll[f] = 0;
+    end
     if (!$value$plusargs("test=%s", test)) begin
       test = "last_lines";
     end
@@ -1137,6 +1342,8 @@ module edge_cases_tb;
       "last_lines": run_last_lines();
       "nco_change": run_parameter_change(0);
       "blank_change": run_parameter_change(1);
+      "first_line_change": run_first_line_change(0);
+      "first_line_set": run_first_line_change(1);
       "soft_reset_set": run_soft_reset_set();
       "spi_reset": begin
         if (!$value$plusargs("sclk=%s", level)) begin
