@@ -105,9 +105,13 @@ Comb line memory
 ----------------
 
 Each lane has two 512x64 memories (``u_comb.u_line_mem0`` and
-``u_comb.u_line_mem1``) that hold four line slots of 256 words. Active line
-``p`` goes to slot ``p mod 4``. Slots 0 and 1 are in ``u_line_mem0``, slots 2
-and 3 in ``u_line_mem1``, and slot ``q`` starts at address ``(q mod 2) x 256``.
+``u_comb.u_line_mem1``) that hold four line slots of 256 words. The lane's
+active lines take the slots in turn, and the turn runs on across frame starts:
+the ``n``-th active line since the lane's soft reset (from 0) goes to slot
+``n mod 4``. A frame's first line therefore never lands in the slot of the
+frame before's last two lines, which may still be read when it arrives. Slots 0
+and 1 are in ``u_line_mem0``, slots 2 and 3 in ``u_line_mem1``, and slot ``q``
+starts at address ``(q mod 2) x 256``.
 A word holds six samples. Active sample ``j`` is in word ``j / 6`` at bits
 ``[10k+9:10k]`` with ``k = j mod 6``. Bits [63:60] are zero, and so are unused
 sample fields of the last word of a line.
@@ -499,8 +503,12 @@ BIST registers act at once. A lane's picture parameters have shadow copies.
 * Core-side parameters (all other lane registers) are loaded into their shadow
   copies at the lane's frame start in the core domain, or at once while the lane
   is in soft reset. Each line is processed with the core-side set loaded at
-  its own frame's start. A register written in the same core cycle as a
-  shadow load reaches the shadow at the next load.
+  its own frame's start. Behind the line memory the new set takes over once
+  the last line of the frame before has left the temporal filter, and the new
+  frame's first line starts processing no earlier than 27 core cycles later,
+  while the demodulator's phase at ``ACTIVE_START`` settles. A register
+  written in the same core cycle as a shadow load reaches the shadow at the
+  next load.
 
 ``STATUS`` has four sticky bits, an underflow bit and a sync-lost bit for each
 lane. The sync-lost bits (``STATUS[14]`` for lane 0 and ``STATUS[15]`` for
@@ -943,8 +951,11 @@ Revisions since RTL freeze
 The RTL was frozen at commit 369938d. Release 1.2 changed it by an ECO patch
 on the release 1.1 database (see `Release 1.2 ECO`_). Release 1.3 holds that
 change in ``rtl/`` together with four repairs, each with a test that fails
-without it, and the chip is laid out again from synthesis. The other changes
-below are to the constraints, the physical design and this specification.
+without it, and the chip is laid out again from synthesis. Release 1.4
+repairs the hand-over from one frame to the next where the next frame's first
+active line follows the last one at once, and is laid out again from
+synthesis. The other changes below are to the constraints, the physical
+design and this specification.
 
 ==========  ===================================================================
 Commit      Change
@@ -1000,6 +1011,12 @@ d64fedd     After the ECO rounds, the AFE trees lose the balance cells that
             repair setup at the slow corner by sizing and hold at the fast
             corner, each on the extraction of its own input with one corner
             loaded. Release 1.3's layout is R13.
+105b910     Release 1.4: the comb's line slots are taken in turn across frame
+            starts, and the burst angles follow them. Behind the line memory
+            the next frame's core-side set and ``ACTIVE_START`` load only once
+            no line of the frame before is held in the comb and no sample of
+            it is in flight, and its first line waits 27 cycles after the
+            load.
 ==========  ===================================================================
 
 Release 1.2 ECO

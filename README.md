@@ -104,9 +104,7 @@ RTL freeze), and its layout is built again from synthesis (R12, finished as R13)
 
 - A frame start lets the last lines of the frame before finish: the line
   memory reader drops its lines only in soft reset and while the lane is not
-  frame locked. Everything behind the line memory takes the new frame's
-  core-side set at the first active sample of its line 0, so each line is
-  processed with its own frame's set.
+  frame locked.
 - The core-side shadow registers load as the frame start entry leaves the
   input FIFO, so line 0 is demodulated with a new `NCO_INCREMENT` or
   `BLANK_LEVEL` from its first sample.
