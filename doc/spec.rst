@@ -761,8 +761,10 @@ failing test.
 The 52% rule sized the die for the frozen netlist. Release 1.3 adds the
 line-parameter copies of both lanes (536 registers, 37,200 um2 of cells at
 placement), which takes the placed utilization from 51.9% for the release 1.2
-RTL (run P1) to 53.4% (run R10) on the same outline. The floorplan check
-holds a placement at 53.5% from then on.
+RTL (run P1) to 53.4% (run R10) on the same outline. Release 1.4's frame
+hand-over adds 42 registers and their logic, and with the remapping that came
+with them the placement of R14 has 8,200 um2 more cells than R12's and 53.7%.
+The floorplan check holds a placement at 53.8% from release 1.4 on.
 
 The 52% rule applies to the frozen netlist as placed (52.0% in P2). The cells
 that the clock trees, hold repair and the SDRAM output delay chains add after

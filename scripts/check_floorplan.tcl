@@ -33,10 +33,12 @@ if {[$die dx] != [$die dy]} {
 # Standard cells over the core less the SRAMs and their 40 um halos. The die was
 # sized at 52% for the frozen netlist. The registers that release 1.3 adds (the
 # line-parameter copies of both lanes, 37,200 um2 at placement) raise that by
-# 1.5 points on the same outline, so a placement is held at 53.5%. The buffers
-# that placement, the clock tree and timing repair add, and the antenna diodes,
-# are not counted, the same as when the die was sized.
-set utilization_limit 53.5
+# 1.5 points on the same outline, and release 1.4's frame hand-over (42
+# registers and their logic, with the remapping that came with them, 8,200 um2)
+# by 0.3 more, so a placement is held at 53.8%. The buffers that placement, the
+# clock tree and timing repair add, and the antenna diodes, are not counted, the
+# same as when the die was sized.
+set utilization_limit 53.8
 set cell_area 0.0
 set sram_area 0.0
 set srams {}
