@@ -50,6 +50,66 @@ if {$corner eq "slow"} {
 } else {
   repair_timing -hold -hold_margin 0.03
 }
+
+# Outputs timed against a forwarded clock
+# repair_timing leaves these paths alone. The AFE stage takes balance cells out
+# of the trees that launch the video outputs, so in R14 vout1_d[2] and
+# vout1_d[1] came out of it 0.027 and 0.008 ns short of hold at the fast
+# corner. The slow func round records each pad input's setup slack, and the
+# fast one gives a pad input short delay cells while that slack pays for them.
+set pad_inputs {}
+if {$mode eq "func"} {
+  foreach port [get_ports {sdram_dq[*] sdram_dqm[*] sdram_cke sdram_a[*] sdram_ba[*] sdram_*_n vout0_d[*] vout1_d[*]}] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+      set pad_name [[$iterm getInst] getName]
+    }
+    foreach input {c2p c2p_en} {
+      set pin [get_pins -quiet $pad_name/$input]
+      if {[llength $pin] > 0} {
+        lappend pad_inputs $port $pin
+      }
+    }
+  }
+}
+
+proc path_slack {delay args} {
+  set slack Inf
+  foreach path [find_timing_paths {*}$args -path_delay $delay -group_path_count 1] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+
+set port_cells 0
+if {$mode eq "func" && $corner eq "slow"} {
+  set budget [open $::env(ECO_BUDGET) w]
+  foreach {port pin} $pad_inputs {
+    puts $budget "[get_full_name $pin] [path_slack max -through $pin -to $port]"
+  }
+  close $budget
+} elseif {$mode eq "func"} {
+  set budget [open $::env(ECO_BUDGET)]
+  set setup_budget [read $budget]
+  close $budget
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {port pin} $pad_inputs {
+    set spare [expr {[dict get $setup_budget [get_full_name $pin]] - 0.15}]
+    for {set cells 0} {$cells < 4 && $spare > 0.35} {incr cells} {
+      if {[path_slack min -through $pin -to $port] > 0.08} break
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+      }
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name port_hold -net_name port_hold_net
+      set spare [expr {$spare - 0.35}]
+      incr port_cells
+    }
+  }
+}
+puts "ECO last $mode $corner: $port_cells output delay cells"
 puts [format "ECO last %s %s: setup %.3f ns, hold %.3f ns after, on the extracted wires" $mode $corner \
   [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
 
