@@ -19,6 +19,23 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 read_spef -corner $corner [file rootname $::env(ECO_INPUT)]_$corner.spef
 
 set block [ord::get_db_block]
+
+# Divider clock
+# The divider's register hangs on the spine net that feeds the gate taps,
+# 470 um from the spine buffer. In R14 the router took that net 690 um round
+# the crowded spine gap, and the register's clock pin saw 160 ps at the
+# typical corner, over the 150 ps limit. A buffer beside the register drives
+# the pin, which delays clk_sdram by one buffer ahead of the hold rounds.
+if {$mode eq "shift" && $corner eq "slow"} {
+  set divider [$block findInst {u_core\/u_test_clock\/u_divider\/toggle_q$_DFF_PN0_}]
+  lassign [$divider getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -load_pins [get_pins {u_core/u_test_clock/u_divider/toggle_q$_DFF_PN0_/CLK}] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_divider -net_name clk_divider_net
+  [[$divider findITerm CLK] getNet] setSigType CLOCK
+  puts "ECO last $mode $corner: the divider's register clocked through a buffer of its own"
+}
+
 set clock_nets {}
 set clock_drivers {}
 foreach net [$block getNets] {
@@ -45,10 +62,43 @@ puts [format "ECO last %s %s: setup %.3f ns, hold %.3f ns before" $mode $corner 
 # margins cover the reroute of the cells that change.
 remove_fillers
 global_route -start_incremental
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-} else {
+} elseif {$corner eq "fast"} {
   repair_timing -hold -hold_margin 0.03
+}
+
+# Shift setup
+# The func rounds buffer the scan enable's nets with no regard to shift, and
+# in R14 buf_1 cells on 200 fF left the clock gates' test enables 0.25 ns short.
+# repair_timing stops with a segmentation fault on those gating checks, so the
+# buffers along each failing path are sized up here instead.
+set larger [dict create sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8]
+set resized 0
+for {set round 0} {$mode eq "shift" && $corner eq "slow" && $round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.1]
+  if {[llength $paths] == 0} break
+  set swaps [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $larger $master] && ![$inst isDoNotTouch]} {
+        dict set swaps [$inst getName] [list $inst [dict get $larger $master]]
+      }
+    }
+  }
+  if {[dict size $swaps] == 0} break
+  dict for {name swap} $swaps {
+    lassign $swap inst master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr resized
+  }
+}
+if {$mode eq "shift" && $corner eq "slow"} {
+  puts "ECO last $mode $corner: $resized buffers sized up"
 }
 
 # Outputs timed against a forwarded clock
