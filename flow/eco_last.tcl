@@ -28,11 +28,17 @@ set block [ord::get_db_block]
 # the pin, which delays clk_sdram by one buffer ahead of the hold rounds.
 if {$mode eq "shift" && $corner eq "slow"} {
   set divider [$block findInst {u_core\/u_test_clock\/u_divider\/toggle_q$_DFF_PN0_}]
+  set spine_net [[$divider findITerm CLK] getNet]
+  set held [$spine_net isDoNotTouch]
+  $spine_net setDoNotTouch 0
   lassign [$divider getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
   insert_buffer -load_pins [get_pins {u_core/u_test_clock/u_divider/toggle_q$_DFF_PN0_/CLK}] -buffer_cell sg13g2_buf_8 \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_divider -net_name clk_divider_net
-  [[$divider findITerm CLK] getNet] setSigType CLOCK
+  set divider_net [[$divider findITerm CLK] getNet]
+  $divider_net setSigType CLOCK
+  $spine_net setDoNotTouch $held
+  $divider_net setDoNotTouch $held
   puts "ECO last $mode $corner: the divider's register clocked through a buffer of its own"
 }
 
