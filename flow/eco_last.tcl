@@ -20,28 +20,6 @@ read_spef -corner $corner [file rootname $::env(ECO_INPUT)]_$corner.spef
 
 set block [ord::get_db_block]
 
-# Divider clock
-# The divider's register hangs on the spine net that feeds the gate taps,
-# 470 um from the spine buffer. In R14 the router took that net 690 um round
-# the crowded spine gap, and the register's clock pin saw 160 ps at the
-# typical corner, over the 150 ps limit. A buffer beside the register drives
-# the pin, which delays clk_sdram by one buffer ahead of the hold rounds.
-if {$mode eq "shift" && $corner eq "slow"} {
-  set divider [$block findInst {u_core\/u_test_clock\/u_divider\/toggle_q$_DFF_PN0_}]
-  set spine_net [[$divider findITerm CLK] getNet]
-  set held [$spine_net isDoNotTouch]
-  $spine_net setDoNotTouch 0
-  lassign [$divider getLocation] x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -load_pins [get_pins {u_core/u_test_clock/u_divider/toggle_q$_DFF_PN0_/CLK}] -buffer_cell sg13g2_buf_8 \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_divider -net_name clk_divider_net
-  set divider_net [[$divider findITerm CLK] getNet]
-  $divider_net setSigType CLOCK
-  $spine_net setDoNotTouch $held
-  $divider_net setDoNotTouch $held
-  puts "ECO last $mode $corner: the divider's register clocked through a buffer of its own"
-}
-
 set clock_nets {}
 set clock_drivers {}
 foreach net [$block getNets] {
@@ -68,6 +46,33 @@ puts [format "ECO last %s %s: setup %.3f ns, hold %.3f ns before" $mode $corner 
 # margins cover the reroute of the cells that change.
 remove_fillers
 global_route -start_incremental
+
+# Divider clock
+# The divider's register hangs on the spine net that feeds the gate taps,
+# 470 um from the spine buffer. In R14 the router took that net 690 um round
+# the crowded spine gap, and the register's clock pin saw 160 ps at the
+# typical corner, over the 150 ps limit. A buffer beside the register drives
+# the pin, which delays clk_sdram by one buffer ahead of the hold rounds.
+if {$mode eq "shift" && $corner eq "slow"} {
+  set divider [$block findInst {u_core\/u_test_clock\/u_divider\/toggle_q$_DFF_PN0_}]
+  set spine_net [[$divider findITerm CLK] getNet]
+  set held [$spine_net isDoNotTouch]
+  $spine_net setDoNotTouch 0
+  lassign [$divider getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -load_pins [get_pins {u_core/u_test_clock/u_divider/toggle_q$_DFF_PN0_/CLK}] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_divider -net_name clk_divider_net
+  set divider_net [[$divider findITerm CLK] getNet]
+  $divider_net setSigType CLOCK
+  $spine_net setDoNotTouch $held
+  $divider_net setDoNotTouch $held
+  foreach iterm [$divider_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+  puts "ECO last $mode $corner: the divider's register clocked through a buffer of its own"
+}
 if {$corner eq "slow" && $mode eq "func"} {
   repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 } elseif {$corner eq "fast"} {
