@@ -141,7 +141,19 @@ sample, a free-running line takes a new ``ACTIVE_LENGTH`` with the rest of
 the set, and the SPI port ignores a frame that ``rst_n`` cut or that began
 during it (``interface.rst``). The chip is laid out again (layout R13), so
 the test floor needs scan patterns from its netlist. R13 is signed off
-(sign-off run F13), and the board timing in ``pinout.rst`` and the results in
-``results.rst`` are R13's. The scan window is narrower than in release 1.2:
-``scan_en`` must settle by 6.21 ns after a test clock edge at the slow corner,
-0.21 ns after the tester's latest drive.
+(sign-off run F13). Its scan window was narrower than release 1.2's:
+``scan_en`` had to settle by 6.21 ns after a test clock edge at the slow
+corner, 0.21 ns after the tester's latest drive.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps the pins, their order, the register map and the die
+outline. A frame whose first active line follows the last active line of the
+frame before at once, as after a change of ``FIRST_ACTIVE_LINE`` to 0, now
+sends that last line whole with its own frame's settings. The chip is laid
+out again (layout R15, sign-off run F16), so the test floor needs scan
+patterns from its netlist, and the board timing in ``pinout.rst`` and the
+results in ``results.rst`` are R15's. The scan window is narrower again:
+``scan_en`` must settle by 6.13 ns after a test clock edge at the slow corner,
+0.13 ns after the tester's latest drive. ``make handoff`` writes R15's views.

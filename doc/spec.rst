@@ -848,7 +848,8 @@ Routed rebalance
   0.45 ns before the latest register left, and descends into any branch whose
   earliest sink is before that, down to single registers and SRAMs. That leaves 0.2 ns of insertion and
   0.15 ns of skew for the step to sign-off's extraction and for the other
-  corners. Only the AFE stage below edits a clock net after it.
+  corners. Only the AFE stage below and the divider's buffer of the last
+  rounds edit a clock net after it.
 
 The other clocks follow from the same structure:
 
@@ -863,6 +864,12 @@ The other clocks follow from the same structure:
   ``clk_core`` and ``clk_sdram`` is synchronous, the divider's clock pin is
   delayed until the latest ``clk_sdram`` register lands with the latest
   ``clk_core`` register. The forwarded ``sdram_clk`` is a leaf of that tree.
+  The divider's register sits 470 um from the last spine buffer on the net
+  that feeds the gate taps, and in R14 the router took that net round the
+  spine gap, which left the register's clock pin at 160 ps at the typical
+  corner. The last rounds therefore drive that pin from a buf_8 beside the
+  register, ahead of the hold rounds, which delays ``clk_sdram`` by one
+  buffer.
 
 Test mode
 ^^^^^^^^^
@@ -901,8 +908,9 @@ less and within 0.50 ns of the earliest register of its group clock, that is,
 0.1 ns inside both limits. A cell is kept where its loads would take the net
 above it over the fanout limit. The AFE registers move earlier in ``func`` by
 the same amount, where their domain had 0.17 ns of skew to spare (R12).
-In R13 the stage took out three cells, and ``clk_shift2`` ends at 3.458 ns
-with 0.536 ns of skew and ``clk_afe`` at 2.878 ns with 0.357 ns (F13's
+In R14, whose AFE stage R15 keeps, the stage took out seven cells, six of
+them in lane 1's tree, and in R15 ``clk_shift2`` ends at 3.278 ns with
+0.492 ns of skew and ``clk_afe`` at 2.712 ns with 0.515 ns (F16's
 parasitics).
 
 The SDRAM mux is the other way round. The divided clock, which passes the
@@ -1019,6 +1027,15 @@ d64fedd     After the ECO rounds, the AFE trees lose the balance cells that
             no line of the frame before is held in the comb and no sample of
             it is in flight, and its first line waits 27 cycles after the
             load.
+3fcca68     The floorplan check holds a placement at 53.8% utilization.
+92bf0a1     The last rounds give outputs timed against a forwarded clock
+            delay cells after the AFE stage, within the setup slack that the
+            slow ``func`` round records.
+17b6b94     A last round in ``shift`` at the slow corner sizes up the buffers
+            on failing setup paths and clocks the divider's register through
+            a buffer of its own, ahead of the hold rounds.
+51a508d     Finishing ties don't-touch cells to the rails. Release 1.4's
+            layout is R15.
 ==========  ===================================================================
 
 Release 1.2 ECO

@@ -491,3 +491,83 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      -
      -
      - ``route-9.rst``
+   * - T14
+     - 105b910
+     - the three new runs of ``edge_cases_tb`` on release 1.3's RTL (7edeaea) and on 105b910
+     - fail on 1.3 (old frame's last line), pass on 105b910; the eight earlier runs pass on both
+     -
+     -
+     -
+     -
+     -
+     - ``route-10.rst``
+   * - B14
+     - 105b910
+     - ``signoff run --only bench``, ``--only coverage`` and ``make fourstate`` on the RTL
+     - 12 runs pass; 98.95% lines, 98.78% branches with the extra benches; four-state pass
+     -
+     -
+     -
+     -
+     -
+     - ``route-10.rst``
+   * - M14
+     - 105b910
+     - ``signoff run --only mutants`` on the RTL
+     - 26 of 30, 18 of 20 caught
+     -
+     -
+     -
+     -
+     -
+     - ``route-10.rst``
+   * - R14
+     - 105b910
+     - ``make gds`` in a clean clone with an empty build folder, to the fast ``func`` last round; last rounds redone at 92bf0a1
+     - +0.11 (global route); +0.219 (last ``func`` round, extracted)
+     -
+     - +0.046 (func fast, 92bf0a1)
+     - 0
+     - 0 (router)
+     -
+     - ``route-10.rst``
+   * - F14
+     - 92bf0a1
+     - ``make signoff SIGNOFF_FLAGS=--record`` on R14 (``signoff run --record``)
+     - +0.216 (func and bist); shift -0.250
+     - -0.78 (shift)
+     - +0.038 (fast)
+     -
+     - 0 (PDK deck, density)
+     -
+     - ``route-10.rst``
+   * - R15
+     - 17b6b94, 51a508d
+     - R14's folder without its last rounds, in a clean clone of 17b6b94: ``make gds`` from the shift setup round (new) on; finishing and stream redone at 51a508d
+     - +0.234 (shift slow round, extracted)
+     -
+     - +0.030 (func fast), +0.038 (shift fast)
+     - 0
+     - 0 (router)
+     -
+     - ``route-10.rst``
+   * - F15
+     - 47dcb8e
+     - ``signoff run --record`` on R15 before 51a508d, stopped after the grid check failed
+     - slack 60 of 60, clocks 36 of 36
+     -
+     -
+     -
+     -
+     -
+     - ``route-10.rst``
+   * - F16
+     - d81dd7b
+     - ``make flow-ci``, then ``signoff run --record`` on R15 with ``make own-checks`` beside it
+     - +0.216 (func and bist); shift +0.128
+     - 0
+     - +0.031 (fast, ``func`` and ``bist``)
+     -
+     - 0 (PDK deck, density)
+     - 1.56
+     - ``route-10.rst``
