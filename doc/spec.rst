@@ -292,8 +292,11 @@ Reference storage
 
 Each lane has a 512x32 write buffer (``u_codec.u_write_buffer``) and a 512x32
 reference buffer (``u_codec.u_reference_buffer``). Both are split in two halves
-of 256 words. Active line ``p`` uses half ``p mod 2``, block ``b`` at address
-``(p mod 2) x 256 + b``. One half is filled while the other drains.
+of 256 words. The active lines take the halves in turn, as they take the comb
+slots: the ``n``-th active line since the lane's soft reset uses half
+``n mod 2`` (its slot mod 2), block ``b`` at address ``(n mod 2) x 256 + b``.
+One half is filled while the other drains, also where a frame's first line
+follows the last line of the frame before at once.
 
 In the SDRAM each lane has two frame buffers. Bank = ``{lane, buffer}``, row =
 ``p``, and block ``b`` of line ``p`` sits at columns ``2b`` (bits [15:0]) and
@@ -365,20 +368,21 @@ checks whether the reference read of line ``p`` has completed. If it has not,
 the line is *late*. It passes through unfiltered, the late counter increments,
 and the unfinished read is cancelled.
 
-The reference read of line ``p`` goes into reference buffer half ``p mod 2``,
-which line ``p - 2`` used. The lane requests it once the first active sample
-of line ``p`` has been read from the input FIFO and the decoder has read the
-last block of line ``p - 2``. Nothing is requested when the frame is not
-filtered. At the first active sample of line 0
-the lane decides whether the frame is filtered.
+The reference read of an active line goes into its own reference buffer half,
+which the active line two before it used (line ``p - 2`` inside a frame, a
+line of the frame before for lines 0 and 1). The lane requests it once the
+first active sample of the line has been read from the input FIFO and the
+decoder has read the last block of that earlier line. Nothing is requested
+when the frame is not filtered. At the first active sample of line 0 the lane
+decides whether the frame is filtered.
 
-When the encoder has written the last block of line ``p`` it requests the
-write-back of that line from write buffer half ``p mod 2``. The lane's next
-write-back request supersedes an unfinished one, which is counted as dropped.
-When the encoder is about to write the first block of line ``p + 2`` into the
-same half and the write-back of line ``p`` is still unfinished, that
-write-back is cancelled and counted as dropped. A dropped write-back clears
-the valid bit of its buffer.
+When the encoder has written the last block of a line it requests the
+write-back of that line from its write buffer half, to row ``p`` of its own
+frame's buffer. The lane's next write-back request supersedes an unfinished
+one, which is counted as dropped. When the encoder is about to write the first
+block of the active line two after it into the same half and the write-back is
+still unfinished, that write-back is cancelled and counted as dropped. A
+dropped write-back clears the valid bit of its buffer.
 
 SDRAM scheduler
 ---------------
@@ -503,12 +507,16 @@ BIST registers act at once. A lane's picture parameters have shadow copies.
 * Core-side parameters (all other lane registers) are loaded into their shadow
   copies at the lane's frame start in the core domain, or at once while the lane
   is in soft reset. Each line is processed with the core-side set loaded at
-  its own frame's start. Behind the line memory the new set takes over once
-  the last line of the frame before has left the temporal filter, and the new
-  frame's first line starts processing no earlier than 27 core cycles later,
-  while the demodulator's phase at ``ACTIVE_START`` settles. A register
-  written in the same core cycle as a shadow load reaches the shadow at the
-  next load.
+  its own frame's start. The last lines of a frame and the first line of the
+  next can be in the pipeline together, so each sample carries its frame's
+  parity, and every stage behind the line memory takes either the shadow or
+  ``line_params``, the set that the shadow held before its last load, by that
+  parity. The demodulator's phase at ``ACTIVE_START`` is kept the same way.
+  A frame's first line starts processing no earlier than 27 core cycles after
+  the frame start, while the new phase settles. Line 0 is processed from the
+  start of the line after it at the earliest, so this wait never delays it.
+  A register written in the same core cycle as a shadow load reaches the
+  shadow at the next load.
 
 ``STATUS`` has four sticky bits, an underflow bit and a sync-lost bit for each
 lane. The sync-lost bits (``STATUS[14]`` for lane 0 and ``STATUS[15]`` for
@@ -764,7 +772,11 @@ placement), which takes the placed utilization from 51.9% for the release 1.2
 RTL (run P1) to 53.4% (run R10) on the same outline. Release 1.4's frame
 hand-over adds 42 registers and their logic, and with the remapping that came
 with them the placement of R14 has 8,200 um2 more cells than R12's and 53.7%.
-The floorplan check holds a placement at 53.8% from release 1.4 on.
+Release 1.5 gives every stage behind the line memory the set of the frame
+before as well as the newest one, with a select by the frame parity that each
+sample carries, which adds 10,000 um2 of cells at placement and takes it to
+54.1% (R16). The floorplan check holds a placement at 54.2% from release 1.5
+on.
 
 The 52% rule applies to the frozen netlist as placed (52.0% in P2). The cells
 that the clock trees, hold repair and the SDRAM output delay chains add after

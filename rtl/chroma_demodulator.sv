@@ -3,6 +3,8 @@
 // offset by the line's burst angle and HUE, and mixes chroma down to U and V. These
 // pass the binomial low-pass, and Cb and Cr are scaled at even pixels and held for
 // the odd pixel that follows. Luma is scaled alongside and travels with the filter.
+// Two frames can be in the pipeline at once, so each stage takes the newest set or
+// the one before it by the frame parity that its sample carries.
 module chroma_demodulator
   import kerala_pkg::*;
 (
@@ -16,33 +18,44 @@ module chroma_demodulator
   input  logic               comb_first,
   input  logic               comb_last,
   input  logic [1:0]         comb_slot,
+  input  logic               comb_parity,
 
   output logic [1:0]         beta_slot,
   input  logic [15:0]        beta,
 
+  input  logic               set_parity,
+  input  logic               set_load,
   input  logic [9:0]         blank_level,
   input  logic [9:0]         luma_gain,
   input  logic [9:0]         chroma_gain,
   input  logic [31:0]        nco_increment,
   input  logic [15:0]        hue,
   input  logic [11:0]        active_start,
+  input  logic [9:0]         blank_level_before,
+  input  logic [9:0]         luma_gain_before,
+  input  logic [9:0]         chroma_gain_before,
+  input  logic [31:0]        nco_increment_before,
+  input  logic [15:0]        hue_before,
 
   output logic               pix_valid,
   output logic [10:0]        pix_x,
   output logic               pix_first,
   output logic               pix_last,
+  output logic               pix_parity,
   output logic [7:0]         pix_y,
   output logic [7:0]         pix_cb,
   output logic [7:0]         pix_cr
 );
 
-  // Phase at ACTIVE_START, by shift and add. The product is recomputed every 13 cycles,
-  // which settles long before the first line of a frame is processed after a change.
+  // Phase at ACTIVE_START, by shift and add. The product of the newest set is
+  // recomputed every 13 cycles and copied at the frame start for the lines still to
+  // come of the frame before.
   logic [3:0]  start_step;
   logic [11:0] start_multiplier;
   logic [31:0] start_multiplicand;
   logic [31:0] start_sum;
   logic [31:0] start_phase;
+  logic [31:0] start_phase_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,6 +80,14 @@ module chroma_demodulator
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_phase_before <= '0;
+    end else if (set_load) begin
+      start_phase_before <= start_phase;
+    end
+  end
+
   // Subcarrier phase
   assign beta_slot = comb_slot;
 
@@ -76,6 +97,10 @@ module chroma_demodulator
   logic signed [10:0] phase_c;
   logic               phase_first;
   logic               phase_last;
+  logic               phase_parity;
+  logic               comb_newest;
+
+  assign comb_newest = (comb_parity == set_parity);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,14 +110,20 @@ module chroma_demodulator
       phase_c     <= '0;
       phase_first <= 1'b0;
       phase_last  <= 1'b0;
+      phase_parity <= 1'b0;
     end else begin
       phase_valid <= comb_valid && !soft_reset;
       if (comb_valid) begin
-        phase       <= comb_first ? start_phase : phase + nco_increment;
-        phase_y     <= comb_y;
-        phase_c     <= comb_c;
-        phase_first <= comb_first;
-        phase_last  <= comb_last;
+        if (comb_first) begin
+          phase <= comb_newest ? start_phase : start_phase_before;
+        end else begin
+          phase <= phase + (comb_newest ? nco_increment : nco_increment_before);
+        end
+        phase_y      <= comb_y;
+        phase_c      <= comb_c;
+        phase_first  <= comb_first;
+        phase_last   <= comb_last;
+        phase_parity <= comb_parity;
       end
     end
   end
@@ -104,9 +135,16 @@ module chroma_demodulator
   logic signed [10:0] angle_c;
   logic               angle_first;
   logic               angle_last;
+  logic               angle_parity;
   logic [7:0]         psi_high;
+  logic               phase_newest;
+  logic [15:0]        phase_hue;
+  logic [9:0]         phase_blank_level;
 
-  assign psi_high = 8'((phase[31:16] + beta + hue) >> 8);
+  assign phase_newest      = (phase_parity == set_parity);
+  assign phase_hue         = phase_newest ? hue : hue_before;
+  assign phase_blank_level = phase_newest ? blank_level : blank_level_before;
+  assign psi_high          = 8'((phase[31:16] + beta + phase_hue) >> 8);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,14 +154,16 @@ module chroma_demodulator
       angle_c     <= '0;
       angle_first <= 1'b0;
       angle_last  <= 1'b0;
+      angle_parity <= 1'b0;
     end else begin
       angle_valid <= phase_valid && !soft_reset;
       if (phase_valid) begin
-        angle       <= psi_high;
-        angle_luma  <= 13'(phase_y) - $signed({3'b0, blank_level});
-        angle_c     <= phase_c;
-        angle_first <= phase_first;
-        angle_last  <= phase_last;
+        angle        <= psi_high;
+        angle_luma   <= 13'(phase_y) - $signed({3'b0, phase_blank_level});
+        angle_c      <= phase_c;
+        angle_first  <= phase_first;
+        angle_last   <= phase_last;
+        angle_parity <= phase_parity;
       end
     end
   end
@@ -150,6 +190,10 @@ module chroma_demodulator
   logic signed [18:0] table_luma_high;
   logic               table_first;
   logic               table_last;
+  logic               table_parity;
+  logic [9:0]         angle_luma_gain;
+
+  assign angle_luma_gain = (angle_parity == set_parity) ? luma_gain : luma_gain_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,16 +205,18 @@ module chroma_demodulator
       table_luma_high <= '0;
       table_first     <= 1'b0;
       table_last      <= 1'b0;
+      table_parity    <= 1'b0;
     end else begin
       table_valid <= angle_valid && !soft_reset;
       if (angle_valid) begin
         table_sine      <= sine_value;
         table_cosine    <= cosine_value;
         table_c         <= angle_c;
-        table_luma_low  <= angle_luma * $signed({1'b0, luma_gain[4:0]});
-        table_luma_high <= angle_luma * $signed({1'b0, luma_gain[9:5]});
+        table_luma_low  <= angle_luma * $signed({1'b0, angle_luma_gain[4:0]});
+        table_luma_high <= angle_luma * $signed({1'b0, angle_luma_gain[9:5]});
         table_first     <= angle_first;
         table_last      <= angle_last;
+        table_parity    <= angle_parity;
       end
     end
   end
@@ -200,6 +246,7 @@ module chroma_demodulator
   logic [7:0]         mixer_y;
   logic               mixer_first;
   logic               mixer_last;
+  logic               mixer_parity;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,14 +256,16 @@ module chroma_demodulator
       mixer_y     <= '0;
       mixer_first <= 1'b0;
       mixer_last  <= 1'b0;
+      mixer_parity <= 1'b0;
     end else begin
       mixer_valid <= table_valid && !soft_reset;
       if (table_valid) begin
         mixer_u     <= table_c * table_sine;
         mixer_v     <= table_c * table_cosine;
         mixer_y     <= luma;
-        mixer_first <= table_first;
-        mixer_last  <= table_last;
+        mixer_first  <= table_first;
+        mixer_last   <= table_last;
+        mixer_parity <= table_parity;
       end
     end
   end
@@ -228,6 +277,7 @@ module chroma_demodulator
   logic [7:0]         fir_y;
   logic               fir_first;
   logic               fir_last;
+  logic               fir_parity;
 
   chroma_fir #(
     .TAPS (CHROMA_TAPS)
@@ -241,12 +291,14 @@ module chroma_demodulator
     .in_y       (mixer_y),
     .in_first   (mixer_first),
     .in_last    (mixer_last),
+    .in_parity  (mixer_parity),
     .out_valid  (fir_valid),
     .out_u      (fir_u),
     .out_v      (fir_v),
     .out_y      (fir_y),
     .out_first  (fir_first),
-    .out_last   (fir_last)
+    .out_last   (fir_last),
+    .out_parity (fir_parity)
   );
 
   // Chroma gain partial products
@@ -259,6 +311,10 @@ module chroma_demodulator
   logic [10:0]        gain_x;
   logic               gain_first;
   logic               gain_last;
+  logic               gain_parity;
+  logic [9:0]         fir_chroma_gain;
+
+  assign fir_chroma_gain = (fir_parity == set_parity) ? chroma_gain : chroma_gain_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,17 +327,19 @@ module chroma_demodulator
       gain_x      <= '0;
       gain_first  <= 1'b0;
       gain_last   <= 1'b0;
+      gain_parity <= 1'b0;
     end else begin
       gain_valid <= fir_valid && !soft_reset;
       if (fir_valid) begin
-        gain_u_low  <= fir_u * $signed({1'b0, chroma_gain[4:0]});
-        gain_u_high <= fir_u * $signed({1'b0, chroma_gain[9:5]});
-        gain_v_low  <= fir_v * $signed({1'b0, chroma_gain[4:0]});
-        gain_v_high <= fir_v * $signed({1'b0, chroma_gain[9:5]});
+        gain_u_low  <= fir_u * $signed({1'b0, fir_chroma_gain[4:0]});
+        gain_u_high <= fir_u * $signed({1'b0, fir_chroma_gain[9:5]});
+        gain_v_low  <= fir_v * $signed({1'b0, fir_chroma_gain[4:0]});
+        gain_v_high <= fir_v * $signed({1'b0, fir_chroma_gain[9:5]});
         gain_y      <= fir_y;
         gain_x      <= fir_first ? 11'd0 : gain_x + 11'd1;
         gain_first  <= fir_first;
         gain_last   <= fir_last;
+        gain_parity <= fir_parity;
       end
     end
   end
@@ -315,6 +373,7 @@ module chroma_demodulator
       pix_x     <= '0;
       pix_first <= 1'b0;
       pix_last  <= 1'b0;
+      pix_parity <= 1'b0;
       pix_y     <= '0;
       pix_cb    <= '0;
       pix_cr    <= '0;
@@ -324,6 +383,7 @@ module chroma_demodulator
         pix_x     <= gain_x;
         pix_first <= gain_first;
         pix_last  <= gain_last;
+        pix_parity <= gain_parity;
         pix_y     <= gain_y;
         if (!gain_x[0]) begin
           pix_cb <= cb;

@@ -17,13 +17,15 @@ module chroma_fir #(
   input  logic [7:0]         in_y,
   input  logic               in_first,
   input  logic               in_last,
+  input  logic               in_parity,
 
   output logic               out_valid,
   output logic signed [17:0] out_u,
   output logic signed [17:0] out_v,
   output logic [7:0]         out_y,
   output logic               out_first,
-  output logic               out_last
+  output logic               out_last,
+  output logic               out_parity
 );
 
   localparam int HALF  = (TAPS - 1) / 2;
@@ -43,6 +45,7 @@ module chroma_fir #(
   logic signed [17:0] window_u [SPAN];
   logic signed [17:0] window_v [SPAN];
   logic [7:0]         window_y [HALF + 1];
+  logic [HALF:0]      window_parity;
   logic [SPAN-1:0]    window_valid;
   logic [SPAN-1:0]    window_first;
   logic [SPAN-1:0]    window_last;
@@ -63,6 +66,7 @@ module chroma_fir #(
       for (int i = 0; i <= HALF; i++) begin
         window_y[i] <= '0;
       end
+      window_parity <= '0;
       window_valid <= '0;
       window_first <= '0;
       window_last  <= '0;
@@ -85,6 +89,7 @@ module chroma_fir #(
         window_u[0]  <= in_valid ? in_u : 18'sd0;
         window_v[0]  <= in_valid ? in_v : 18'sd0;
         window_y[0]  <= in_y;
+        window_parity <= {window_parity[HALF-1:0], in_parity};
         window_valid <= {window_valid[SPAN-2:0], in_valid};
         window_first <= {window_first[SPAN-2:0], in_valid && in_first};
         window_last  <= {window_last[SPAN-2:0], in_valid && in_last};
@@ -115,6 +120,7 @@ module chroma_fir #(
   logic [7:0]         pair_y;
   logic               pair_first;
   logic               pair_last;
+  logic               pair_parity;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,6 +132,7 @@ module chroma_fir #(
       pair_y     <= '0;
       pair_first <= 1'b0;
       pair_last  <= 1'b0;
+      pair_parity <= 1'b0;
     end else begin
       pair_valid <= centre_new && !soft_reset;
       if (centre_new) begin
@@ -140,6 +147,7 @@ module chroma_fir #(
         pair_y     <= window_y[HALF];
         pair_first <= window_first[HALF];
         pair_last  <= window_last[HALF];
+        pair_parity <= window_parity[HALF];
       end
     end
   end
@@ -173,6 +181,7 @@ module chroma_fir #(
   logic [7:0]         part_y;
   logic               part_first;
   logic               part_last;
+  logic               part_parity;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,6 +193,7 @@ module chroma_fir #(
       part_y     <= '0;
       part_first <= 1'b0;
       part_last  <= 1'b0;
+      part_parity <= 1'b0;
     end else begin
       part_valid <= pair_valid && !soft_reset;
       if (pair_valid) begin
@@ -194,6 +204,7 @@ module chroma_fir #(
         part_y     <= pair_y;
         part_first <= pair_first;
         part_last  <= pair_last;
+        part_parity <= pair_parity;
       end
     end
   end
@@ -219,6 +230,7 @@ module chroma_fir #(
       out_y     <= '0;
       out_first <= 1'b0;
       out_last  <= 1'b0;
+      out_parity <= 1'b0;
     end else begin
       out_valid <= part_valid && !soft_reset;
       if (part_valid) begin
@@ -227,6 +239,7 @@ module chroma_fir #(
         out_y     <= part_y;
         out_first <= part_first;
         out_last  <= part_last;
+        out_parity <= part_parity;
       end
     end
   end

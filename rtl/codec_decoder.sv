@@ -24,6 +24,7 @@ module codec_decoder (
   input  logic [2:0]  in_position,
   input  logic        in_first,
   input  logic        in_last,
+  input  logic        in_parity,
   input  logic [7:0]  in_y,
   input  logic [7:0]  in_cb,
   input  logic [7:0]  in_cr,
@@ -32,6 +33,7 @@ module codec_decoder (
   output logic [2:0]  out_position,
   output logic        out_first,
   output logic        out_last,
+  output logic        out_parity,
   output logic [7:0]  out_y,
   output logic [7:0]  out_cb,
   output logic [7:0]  out_cr,
@@ -135,6 +137,7 @@ module codec_decoder (
   logic [2:0]  pixel_position;
   logic        pixel_first;
   logic        pixel_last;
+  logic        pixel_parity;
   logic [7:0]  pixel_y;
   logic [7:0]  pixel_cb;
   logic [7:0]  pixel_cr;
@@ -145,6 +148,7 @@ module codec_decoder (
       pixel_position <= '0;
       pixel_first <= 1'b0;
       pixel_last  <= 1'b0;
+      pixel_parity <= 1'b0;
       pixel_y     <= '0;
       pixel_cb    <= '0;
       pixel_cr    <= '0;
@@ -153,6 +157,7 @@ module codec_decoder (
       pixel_position <= in_position;
       pixel_first <= in_first;
       pixel_last  <= in_last;
+      pixel_parity <= in_parity;
       pixel_y     <= in_y;
       pixel_cb    <= in_cb;
       pixel_cr    <= in_cr;
@@ -221,6 +226,7 @@ module codec_decoder (
       out_position      <= '0;
       out_first         <= 1'b0;
       out_last          <= 1'b0;
+      out_parity        <= 1'b0;
       out_y             <= '0;
       out_cb            <= '0;
       out_cr            <= '0;
@@ -233,6 +239,7 @@ module codec_decoder (
       out_position      <= pixel_position;
       out_first         <= pixel_first;
       out_last          <= pixel_last;
+      out_parity        <= pixel_parity;
       out_y             <= pixel_y;
       out_cb            <= pixel_cb;
       out_cr            <= pixel_cr;

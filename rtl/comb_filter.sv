@@ -11,7 +11,9 @@ module comb_filter (
 
   input  logic               in_valid,
   input  logic [15:0]        in_entry,
+  input  logic               set_parity,
   input  logic [9:0]         comb_threshold,
+  input  logic [9:0]         comb_threshold_before,
   input  logic               issue_enable,
   input  logic               first_line_enable,
   input  logic [16:0]        bist_bus,
@@ -23,9 +25,9 @@ module comb_filter (
   output logic [9:0]         active_line,
   output logic               active_last,
   output logic [1:0]         active_slot,
-  output logic               previous_frame_held,
   output logic               proc_start,
   output logic [9:0]         proc_line,
+  output logic [1:0]         proc_slot,
   output logic               proc_last,
   output logic [10:0]        proc_length,
   output logic               issue,
@@ -36,6 +38,7 @@ module comb_filter (
   output logic               comb_first,
   output logic               comb_last,
   output logic [1:0]         comb_slot,
+  output logic               comb_parity,
 
   output logic [1:0]         bist_fail
 );
@@ -73,6 +76,7 @@ module comb_filter (
   logic        sample_first;
   logic        sample_last;
   logic [1:0]  sample_slot;
+  logic        sample_parity;
 
   line_writer u_writer (
     .clk               (clk),
@@ -157,9 +161,9 @@ module comb_filter (
     .read_data1    (read_data1[59:0]),
     .issue_enable        (issue_enable),
     .first_line_enable   (first_line_enable),
-    .previous_frame_held (previous_frame_held),
     .proc_start    (proc_start),
     .proc_line     (proc_line),
+    .proc_slot     (proc_slot),
     .proc_last     (proc_last),
     .proc_length   (proc_length),
     .sample_valid  (sample_valid),
@@ -168,7 +172,8 @@ module comb_filter (
     .sample_s2     (sample_s2),
     .sample_first  (sample_first),
     .sample_last   (sample_last),
-    .sample_slot   (sample_slot)
+    .sample_slot   (sample_slot),
+    .sample_parity (sample_parity)
   );
 
   assign issue = sample_valid;
@@ -185,6 +190,7 @@ module comb_filter (
   logic               diff_first;
   logic               diff_last;
   logic [1:0]         diff_slot;
+  logic               diff_parity;
 
   logic signed [10:0] s0_s2;
   logic signed [12:0] sum_c3;
@@ -214,6 +220,7 @@ module comb_filter (
       diff_first  <= 1'b0;
       diff_last   <= 1'b0;
       diff_slot   <= '0;
+      diff_parity <= 1'b0;
     end else begin
       diff_valid <= sample_valid && !soft_reset;
       if (sample_valid) begin
@@ -227,15 +234,19 @@ module comb_filter (
         diff_first  <= sample_first;
         diff_last   <= sample_last;
         diff_slot   <= sample_slot;
+        diff_parity <= sample_parity;
       end
     end
   end
 
   // Chroma choice and luma
+  logic [9:0]         threshold;
   logic signed [10:0] chroma;
 
+  assign threshold = (diff_parity == set_parity) ? comb_threshold : comb_threshold_before;
+
   always_comb begin
-    if (diff_02 <= comb_threshold) begin
+    if (diff_02 <= threshold) begin
       chroma = diff_c3;
     end else if (diff_cu_abs <= diff_cd_abs) begin
       chroma = diff_cu;
@@ -252,6 +263,7 @@ module comb_filter (
       comb_first <= 1'b0;
       comb_last  <= 1'b0;
       comb_slot  <= '0;
+      comb_parity <= 1'b0;
     end else begin
       comb_valid <= diff_valid && !soft_reset;
       if (diff_valid) begin
@@ -260,6 +272,7 @@ module comb_filter (
         comb_first <= diff_first;
         comb_last  <= diff_last;
         comb_slot  <= diff_slot;
+        comb_parity <= diff_parity;
       end
     end
   end

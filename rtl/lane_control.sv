@@ -1,8 +1,10 @@
 // Line schedule of a lane.
 // The frame counter picks the buffers, the first active line decides whether the
 // frame is filtered, and each active line requests its reference once its buffer
-// half is free. At the start of processing a line either has its reference or is
-// late, and each line that the encoder finishes is requested for write-back.
+// half is free. Active lines take the two halves in turn across frame starts, as
+// they take the comb slots. At the start of processing a line either has its
+// reference or is late, and each line that the encoder finishes is requested for
+// write-back.
 module lane_control (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,9 +15,11 @@ module lane_control (
   input  logic        frame_locked,
   input  logic        active_line_start,
   input  logic [9:0]  active_line,
+  input  logic        active_half,
   input  logic [7:0]  active_blocks,
   input  logic        proc_start,
   input  logic [9:0]  proc_line,
+  input  logic        proc_half,
   input  logic        proc_last,
   input  logic [10:0] proc_length,
 
@@ -139,19 +143,17 @@ module lane_control (
   logic [7:0] half_blocks [2];
   logic [1:0] eligible;
   logic [1:0] changing;
-  logic       proc_half;
   logic       proc_has_reference;
   logic       proc_late;
 
   // A half whose line starts or ends in this cycle issues nothing, so that no
   // read can go out for a line that has already been passed through.
-  assign changing        = ({1'b0, active_line_start} << active_line[0]) |
-                           ({1'b0, proc_start} << proc_line[0]);
+  assign changing        = ({1'b0, active_line_start} << active_half) |
+                           ({1'b0, proc_start} << proc_half);
   assign eligible        = wanted & ~requested & ~busy & ~changing;
   assign read_issue      = eligible != 2'b00;
   assign read_issue_half = !eligible[0];
 
-  assign proc_half          = proc_line[0];
   assign proc_has_reference = wanted[proc_half] && ready[proc_half];
   assign proc_late          = proc_start && wanted[proc_half] && !ready[proc_half];
   assign read_cancel        = proc_late && requested[proc_half] && read_outstanding &&
@@ -176,7 +178,7 @@ module lane_control (
       busy      <= '0;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        if (active_line_start && active_line[0] == h[0]) begin
+        if (active_line_start && active_half == h[0]) begin
           wanted[h]      <= line_filtered;
           requested[h]   <= 1'b0;
           ready[h]       <= 1'b0;
@@ -247,28 +249,27 @@ module lane_control (
   end
 
   // Lines waiting for the encoder
-  logic [19:0] encode_head;
-  logic [19:0] encode_unused;
+  logic [20:0] encode_head;
+  logic [20:0] encode_unused;
   logic [2:0]  encode_count;
   logic [9:0]  encode_row;
   logic        encode_parity;
   logic        encode_last;
   logic [7:0]  encode_blocks;
 
-  register_fifo #(.WIDTH(20), .DEPTH_LOG2(2)) u_encode_queue (
+  register_fifo #(.WIDTH(21), .DEPTH_LOG2(2)) u_encode_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (soft_reset),
     .push      (proc_start),
-    .push_data ({proc_line, half_parity[proc_half], proc_last, proc_length[10:3]}),
+    .push_data ({proc_line, proc_half, half_parity[proc_half], proc_last, proc_length[10:3]}),
     .pop       (encode_line_done && encode_count != 3'd0),
     .head      (encode_head),
     .second    (encode_unused),
     .count     (encode_count)
   );
 
-  assign {encode_row, encode_parity, encode_last, encode_blocks} = encode_head;
-  assign encode_half = encode_row[0];
+  assign {encode_row, encode_half, encode_parity, encode_last, encode_blocks} = encode_head;
 
   // Write-backs
   logic write_outstanding;

@@ -4,8 +4,8 @@
 // slots, each holding the word in use and one prefetched word, and give way to the
 // writer on their memory. One sample of each line is issued per cycle while
 // issue_enable is high and all three words are present. The first line of a new
-// frame waits for first_line_enable, so that the parameters behind the comb change
-// only after the frame before has left the pipeline.
+// frame waits for first_line_enable, which holds it only until the start phase of
+// the new set has settled. Each sample carries its line's slot and frame parity.
 module line_memory_reader (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,9 +37,9 @@ module line_memory_reader (
   // Processing
   input  logic        issue_enable,
   input  logic        first_line_enable,
-  output logic        previous_frame_held,
   output logic        proc_start,
   output logic [9:0]  proc_line,
+  output logic [1:0]  proc_slot,
   output logic        proc_last,
   output logic [10:0] proc_length,
   output logic        sample_valid,
@@ -48,7 +48,8 @@ module line_memory_reader (
   output logic [9:0]  sample_s2,
   output logic        sample_first,
   output logic        sample_last,
-  output logic [1:0]  sample_slot
+  output logic [1:0]  sample_slot,
+  output logic        sample_parity
 );
 
   localparam int STREAMS = 3;
@@ -121,10 +122,6 @@ module line_memory_reader (
   // locked frame.
   assign abort = soft_reset || !frame_locked;
   assign start = pending_valid && !busy && !abort && (pending_parity != frame_parity || first_line_enable);
-
-  assign previous_frame_held = (busy && line_parity != frame_parity)
-                            || (pending_valid && pending_parity != frame_parity)
-                            || (ready_valid && ready_parity != frame_parity);
 
   // Neighbour slots, mirrored at the first and last active line
   assign first_line = (pending_line == 10'd0);
@@ -367,6 +364,7 @@ module line_memory_reader (
     if (!rst_n) begin
       proc_start   <= 1'b0;
       proc_line    <= '0;
+      proc_slot    <= '0;
       proc_last    <= 1'b0;
       proc_length  <= '0;
       sample_valid <= 1'b0;
@@ -376,11 +374,13 @@ module line_memory_reader (
       sample_first <= 1'b0;
       sample_last  <= 1'b0;
       sample_slot  <= '0;
+      sample_parity <= 1'b0;
     end else begin
       proc_start   <= start;
       sample_valid <= issue_go;
       if (start) begin
         proc_line   <= pending_line;
+        proc_slot   <= pending_slot;
         proc_last   <= pending_last;
         proc_length <= pending_length;
       end
@@ -390,7 +390,8 @@ module line_memory_reader (
         sample_s2    <= field_sample(word_now[2], field);
         sample_first <= (remaining == proc_length);
         sample_last  <= (remaining == 11'd1);
-        sample_slot  <= line_slot;
+        sample_slot   <= line_slot;
+        sample_parity <= line_parity;
       end
     end
   end

@@ -8,10 +8,15 @@ module motion_detector (
   input  logic        rst_n,
   input  logic        soft_reset,
 
+  input  logic        set_parity,
   input  logic [7:0]  motion_threshold_y,
   input  logic [7:0]  motion_threshold_c,
   input  logic [2:0]  motion_shift,
   input  logic [3:0]  spread_decay,
+  input  logic [7:0]  motion_threshold_y_before,
+  input  logic [7:0]  motion_threshold_c_before,
+  input  logic [2:0]  motion_shift_before,
+  input  logic [3:0]  spread_decay_before,
 
   input  logic        line_push,
   input  logic        line_zero_history,
@@ -21,6 +26,7 @@ module motion_detector (
   input  logic [1:0]  in_position,
   input  logic        in_first,
   input  logic        in_last,
+  input  logic        in_parity,
   input  logic [7:0]  in_y,
   input  logic [7:0]  in_cb,
   input  logic [7:0]  in_cr,
@@ -33,6 +39,7 @@ module motion_detector (
   output logic [1:0]  out_position,
   output logic        out_first,
   output logic        out_last,
+  output logic        out_parity,
   output logic [7:0]  out_y,
   output logic [7:0]  out_cb,
   output logic [7:0]  out_cr,
@@ -199,6 +206,7 @@ module motion_detector (
   logic [1:0]  s1_position;
   logic        s1_first;
   logic        s1_last;
+  logic        s1_parity;
   logic [7:0]  s1_y;
   logic [7:0]  s1_cb;
   logic [7:0]  s1_cr;
@@ -221,6 +229,7 @@ module motion_detector (
       s1_position      <= '0;
       s1_first         <= 1'b0;
       s1_last          <= 1'b0;
+      s1_parity        <= 1'b0;
       s1_y             <= '0;
       s1_cb            <= '0;
       s1_cr            <= '0;
@@ -237,6 +246,7 @@ module motion_detector (
       s1_position      <= in_position;
       s1_first         <= in_first;
       s1_last          <= in_last;
+      s1_parity        <= in_parity;
       s1_y             <= in_y;
       s1_cb            <= in_cb;
       s1_cr            <= in_cr;
@@ -256,6 +266,7 @@ module motion_detector (
   logic [1:0]  s2_position;
   logic        s2_first;
   logic        s2_last;
+  logic        s2_parity;
   logic [7:0]  s2_y;
   logic [7:0]  s2_cb;
   logic [7:0]  s2_cr;
@@ -267,8 +278,16 @@ module motion_detector (
   logic [7:0]  s2_excess_c;
   logic [3:0]  s2_decayed;
   logic [7:0]  diff_c;
+  logic        s1_newest;
+  logic [7:0]  threshold_y;
+  logic [7:0]  threshold_c;
+  logic [3:0]  decay;
 
-  assign diff_c = (s1_diff_cb > s1_diff_cr) ? s1_diff_cb : s1_diff_cr;
+  assign diff_c      = (s1_diff_cb > s1_diff_cr) ? s1_diff_cb : s1_diff_cr;
+  assign s1_newest   = (s1_parity == set_parity);
+  assign threshold_y = s1_newest ? motion_threshold_y : motion_threshold_y_before;
+  assign threshold_c = s1_newest ? motion_threshold_c : motion_threshold_c_before;
+  assign decay       = s1_newest ? spread_decay : spread_decay_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -276,6 +295,7 @@ module motion_detector (
       s2_position      <= '0;
       s2_first         <= 1'b0;
       s2_last          <= 1'b0;
+      s2_parity        <= 1'b0;
       s2_y             <= '0;
       s2_cb            <= '0;
       s2_cr            <= '0;
@@ -291,6 +311,7 @@ module motion_detector (
       s2_position      <= s1_position;
       s2_first         <= s1_first;
       s2_last          <= s1_last;
+      s2_parity        <= s1_parity;
       s2_y             <= s1_y;
       s2_cb            <= s1_cb;
       s2_cr            <= s1_cr;
@@ -298,9 +319,9 @@ module motion_detector (
       s2_ref_cb        <= s1_ref_cb;
       s2_ref_cr        <= s1_ref_cr;
       s2_has_reference <= s1_has_reference;
-      s2_excess_y      <= (s1_diff_y > motion_threshold_y) ? s1_diff_y - motion_threshold_y : 8'd0;
-      s2_excess_c      <= (diff_c > motion_threshold_c) ? diff_c - motion_threshold_c : 8'd0;
-      s2_decayed       <= (s1_spread > spread_decay) ? s1_spread - spread_decay : 4'd0;
+      s2_excess_y      <= (s1_diff_y > threshold_y) ? s1_diff_y - threshold_y : 8'd0;
+      s2_excess_c      <= (diff_c > threshold_c) ? diff_c - threshold_c : 8'd0;
+      s2_decayed       <= (s1_spread > decay) ? s1_spread - decay : 4'd0;
     end
   end
 
@@ -309,9 +330,11 @@ module motion_detector (
   logic [8:0] excess_shifted;
   logic [3:0] raw;
   logic [3:0] merged;
+  logic [2:0] shift;
 
+  assign shift          = (s2_parity == set_parity) ? motion_shift : motion_shift_before;
   assign excess_sum     = {1'b0, s2_excess_y} + {1'b0, s2_excess_c};
-  assign excess_shifted = excess_sum >> motion_shift;
+  assign excess_shifted = excess_sum >> shift;
   assign raw            = (excess_shifted[8:4] != 5'd0) ? 4'd15 : excess_shifted[3:0];
   assign merged         = (s2_decayed > raw) ? s2_decayed : raw;
 
@@ -321,6 +344,7 @@ module motion_detector (
       out_position      <= '0;
       out_first         <= 1'b0;
       out_last          <= 1'b0;
+      out_parity        <= 1'b0;
       out_y             <= '0;
       out_cb            <= '0;
       out_cr            <= '0;
@@ -334,6 +358,7 @@ module motion_detector (
       out_position      <= s2_position;
       out_first         <= s2_first;
       out_last          <= s2_last;
+      out_parity        <= s2_parity;
       out_y             <= s2_y;
       out_cb            <= s2_cb;
       out_cr            <= s2_cr;

@@ -8,16 +8,23 @@ module temporal_filter (
   input  logic        rst_n,
   input  logic        soft_reset,
 
+  input  logic        set_parity,
   input  logic [63:0] k_table_y,
   input  logic [63:0] k_table_c,
   input  logic [7:0]  limit_y,
   input  logic [7:0]  limit_c,
   input  logic        tnr_enable,
+  input  logic [63:0] k_table_y_before,
+  input  logic [63:0] k_table_c_before,
+  input  logic [7:0]  limit_y_before,
+  input  logic [7:0]  limit_c_before,
+  input  logic        tnr_enable_before,
 
   input  logic        in_valid,
   input  logic        in_odd,
   input  logic        in_first,
   input  logic        in_last,
+  input  logic        in_parity,
   input  logic [7:0]  in_y,
   input  logic [7:0]  in_cb,
   input  logic [7:0]  in_cr,
@@ -62,6 +69,7 @@ module temporal_filter (
   logic              f1_filter;
   logic              f1_first;
   logic              f1_last;
+  logic              f1_parity;
   logic [7:0]        f1_y_even;
   logic [7:0]        f1_y_odd;
   logic [7:0]        f1_cb;
@@ -74,8 +82,16 @@ module temporal_filter (
   logic signed [8:0] f1_diff_cb;
   logic signed [8:0] f1_diff_cr;
   logic [3:0]        pair_motion;
+  logic              in_newest;
+  logic [63:0]       table_y;
+  logic [63:0]       table_c;
+  logic              filter_enable;
 
-  assign pair_motion = (even_motion > in_motion) ? even_motion : in_motion;
+  assign pair_motion   = (even_motion > in_motion) ? even_motion : in_motion;
+  assign in_newest     = (in_parity == set_parity);
+  assign table_y       = in_newest ? k_table_y : k_table_y_before;
+  assign table_c       = in_newest ? k_table_c : k_table_c_before;
+  assign filter_enable = in_newest ? tnr_enable : tnr_enable_before;
 
   function automatic logic signed [8:0] signed_difference(input logic [7:0] a, input logic [7:0] b);
     return $signed({1'b0, a}) - $signed({1'b0, b});
@@ -87,6 +103,7 @@ module temporal_filter (
       f1_filter    <= 1'b0;
       f1_first     <= 1'b0;
       f1_last      <= 1'b0;
+      f1_parity    <= 1'b0;
       f1_y_even    <= '0;
       f1_y_odd     <= '0;
       f1_cb        <= '0;
@@ -100,16 +117,17 @@ module temporal_filter (
       f1_diff_cr   <= '0;
     end else begin
       f1_valid     <= pair_ready && !soft_reset;
-      f1_filter    <= in_has_reference && tnr_enable;
+      f1_filter    <= in_has_reference && filter_enable;
       f1_first     <= even_first;
       f1_last      <= in_last;
+      f1_parity    <= in_parity;
       f1_y_even    <= even_y;
       f1_y_odd     <= in_y;
       f1_cb        <= in_cb;
       f1_cr        <= in_cr;
-      f1_k_even    <= k_table_y[{even_motion, 2'b00} +: 4];
-      f1_k_odd     <= k_table_y[{in_motion, 2'b00} +: 4];
-      f1_k_c       <= k_table_c[{pair_motion, 2'b00} +: 4];
+      f1_k_even    <= table_y[{even_motion, 2'b00} +: 4];
+      f1_k_odd     <= table_y[{in_motion, 2'b00} +: 4];
+      f1_k_c       <= table_c[{pair_motion, 2'b00} +: 4];
       f1_diff_even <= signed_difference(even_ref_y, even_y);
       f1_diff_odd  <= signed_difference(in_ref_y, in_y);
       f1_diff_cb   <= signed_difference(in_ref_cb, in_cb);
@@ -122,6 +140,7 @@ module temporal_filter (
   logic               f2_filter;
   logic               f2_first;
   logic               f2_last;
+  logic               f2_parity;
   logic [7:0]         f2_y_even;
   logic [7:0]         f2_y_odd;
   logic [7:0]         f2_cb;
@@ -145,6 +164,7 @@ module temporal_filter (
       f2_filter       <= 1'b0;
       f2_first        <= 1'b0;
       f2_last         <= 1'b0;
+      f2_parity       <= 1'b0;
       f2_y_even       <= '0;
       f2_y_odd        <= '0;
       f2_cb           <= '0;
@@ -158,6 +178,7 @@ module temporal_filter (
       f2_filter       <= f1_filter;
       f2_first        <= f1_first;
       f2_last         <= f1_last;
+      f2_parity       <= f1_parity;
       f2_y_even       <= f1_y_even;
       f2_y_odd        <= f1_y_odd;
       f2_cb           <= f1_cb;
@@ -182,6 +203,12 @@ module temporal_filter (
   logic signed [9:0] f3_step_odd;
   logic signed [9:0] f3_step_cb;
   logic signed [9:0] f3_step_cr;
+
+  logic [7:0] bound_y;
+  logic [7:0] bound_c;
+
+  assign bound_y = (f2_parity == set_parity) ? limit_y : limit_y_before;
+  assign bound_c = (f2_parity == set_parity) ? limit_c : limit_c_before;
 
   function automatic logic signed [9:0] limited(input logic signed [13:0] product, input logic [7:0] limit);
     logic signed [9:0] step;
@@ -219,10 +246,10 @@ module temporal_filter (
       f3_y_odd     <= f2_y_odd;
       f3_cb        <= f2_cb;
       f3_cr        <= f2_cr;
-      f3_step_even <= limited(f2_product_even, limit_y);
-      f3_step_odd  <= limited(f2_product_odd, limit_y);
-      f3_step_cb   <= limited(f2_product_cb, limit_c);
-      f3_step_cr   <= limited(f2_product_cr, limit_c);
+      f3_step_even <= limited(f2_product_even, bound_y);
+      f3_step_odd  <= limited(f2_product_odd, bound_y);
+      f3_step_cb   <= limited(f2_product_cb, bound_c);
+      f3_step_cr   <= limited(f2_product_cr, bound_c);
     end
   end
 

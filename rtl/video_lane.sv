@@ -4,6 +4,8 @@
 // turn each stored line into pixels, which pass the decoder, motion detector and
 // temporal filter and go to both the output FIFO and the encoder. Samples are
 // issued into the pipeline only while the output FIFO has room for all of them.
+// Each sample carries its frame's parity, and every stage that uses the core-side
+// set takes the newest set or the one before it by that parity.
 module video_lane
   import kerala_pkg::*;
 (
@@ -185,16 +187,17 @@ module video_lane
 
   // Comb, burst phase and demodulator
   core_params_t       line_params;
-  logic [11:0]        line_active_start;
+  logic               set_parity;
+  logic               params_load;
   logic               issue_enable;
   logic               geometry_changed;
   logic               active_line_start;
   logic [9:0]         active_line;
   logic [1:0]         active_slot;
   logic               first_line_enable;
-  logic               previous_frame_held;
   logic               proc_start;
   logic [9:0]         proc_line;
+  logic [1:0]         proc_slot;
   logic               proc_last;
   logic [10:0]        proc_length;
   logic               issue;
@@ -204,6 +207,7 @@ module video_lane
   logic               comb_first;
   logic               comb_last;
   logic [1:0]         comb_slot;
+  logic               comb_parity;
   logic [1:0]         beta_slot;
   logic [15:0]        beta;
 
@@ -214,7 +218,9 @@ module video_lane
     .frame_locked      (locked_synced),
     .in_valid          (input_valid),
     .in_entry          (input_entry),
-    .comb_threshold    (line_params.comb_threshold),
+    .set_parity        (set_parity),
+    .comb_threshold    (core_params.comb_threshold),
+    .comb_threshold_before (line_params.comb_threshold),
     .issue_enable        (issue_enable),
     .first_line_enable   (first_line_enable),
     .bist_bus          (bist_bus),
@@ -225,9 +231,9 @@ module video_lane
     .active_line       (active_line),
     .active_last       (),
     .active_slot         (active_slot),
-    .previous_frame_held (previous_frame_held),
     .proc_start        (proc_start),
     .proc_line         (proc_line),
+    .proc_slot         (proc_slot),
     .proc_last         (proc_last),
     .proc_length       (proc_length),
     .issue             (issue),
@@ -237,6 +243,7 @@ module video_lane
     .comb_first        (comb_first),
     .comb_last         (comb_last),
     .comb_slot         (comb_slot),
+    .comb_parity       (comb_parity),
     .bist_fail         (bist_fail[1:0])
   );
 
@@ -254,49 +261,32 @@ module video_lane
     .beta              (beta)
   );
 
-  // Parameters of the lines in processing
-  // The last lines of a frame are still processed after the next frame start, so
-  // the new frame's set is loaded only once no line of the frame before is held
-  // in the comb and no sample of it is in flight. Its first line then waits 27
-  // cycles, two periods of the demodulator's start phase product.
-  // The filter's tables are held on the back-end group clock, so that each
-  // scan group keeps a quarter of the flops.
-  logic [5:0]  in_flight;
-  logic        line_params_load;
-  logic        line_params_due;
-  logic [4:0]  line_params_settle;
+  // Set of the frame before
+  // The last lines of a frame are still processed after the next frame start.
+  // The shadow takes the new frame's set at that start, and line_params keeps the
+  // set it held, for the samples whose parity is not set_parity. The writer's
+  // frame parity follows set_parity a cycle later. The filter's tables are held
+  // on the back-end group clock, so that each scan group keeps a quarter of the
+  // flops.
+  logic [4:0]  start_phase_settle;
   logic [63:0] line_k_table_y;
   logic [63:0] line_k_table_c;
 
-  assign line_params_load  = core_soft_reset
-                          || (line_params_due && !previous_frame_held && in_flight == 6'd0 && !issue);
-  assign first_line_enable = !line_params_due && line_params_settle == 5'd0;
+  assign params_load = frame_start || core_soft_reset;
 
   always_ff @(posedge clk_front or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      line_params_due    <= 1'b0;
-      line_params_settle <= '0;
+      set_parity  <= 1'b0;
+      line_params <= '0;
     end else begin
-      if (writer_frame_start && !core_soft_reset) begin
-        line_params_due <= 1'b1;
-      end else if (line_params_load) begin
-        line_params_due <= 1'b0;
+      if (core_soft_reset) begin
+        set_parity <= 1'b0;
+      end else if (frame_start) begin
+        set_parity <= !set_parity;
       end
-      if (line_params_load) begin
-        line_params_settle <= 5'd27;
-      end else if (line_params_settle != 5'd0) begin
-        line_params_settle <= line_params_settle - 5'd1;
+      if (params_load) begin
+        line_params <= core_params;
       end
-    end
-  end
-
-  always_ff @(posedge clk_front or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      line_params       <= '0;
-      line_active_start <= '0;
-    end else if (line_params_load) begin
-      line_params       <= core_params;
-      line_active_start <= applied_params_core.active_start;
     end
   end
 
@@ -304,9 +294,24 @@ module video_lane
     if (!rst_core_n) begin
       line_k_table_y <= '0;
       line_k_table_c <= '0;
-    end else if (line_params_load) begin
+    end else if (params_load) begin
       line_k_table_y <= core_params.k_table_y;
       line_k_table_c <= core_params.k_table_c;
+    end
+  end
+
+  // The new frame's first line waits 27 cycles from the applied set's load, two
+  // periods of the demodulator's start phase product. Line 0 is processed at the
+  // start of line 1 at the earliest, so this wait never holds it in a legal frame.
+  assign first_line_enable = (start_phase_settle == 5'd0);
+
+  always_ff @(posedge clk_front or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      start_phase_settle <= '0;
+    end else if (writer_frame_start || core_soft_reset) begin
+      start_phase_settle <= 5'd27;
+    end else if (start_phase_settle != 5'd0) begin
+      start_phase_settle <= start_phase_settle - 5'd1;
     end
   end
 
@@ -314,6 +319,7 @@ module video_lane
   logic [10:0] pix_x;
   logic        pix_first;
   logic        pix_last;
+  logic        pix_parity;
   logic [7:0]  pix_y;
   logic [7:0]  pix_cb;
   logic [7:0]  pix_cr;
@@ -328,18 +334,27 @@ module video_lane
     .comb_first    (comb_first),
     .comb_last     (comb_last),
     .comb_slot     (comb_slot),
+    .comb_parity   (comb_parity),
     .beta_slot     (beta_slot),
     .beta          (beta),
-    .blank_level   (line_params.blank_level),
-    .luma_gain     (line_params.luma_gain),
-    .chroma_gain   (line_params.chroma_gain),
-    .nco_increment (line_params.nco_increment),
-    .hue           (line_params.hue),
-    .active_start  (line_active_start),
+    .set_parity    (set_parity),
+    .set_load      (params_load),
+    .blank_level   (core_params.blank_level),
+    .luma_gain     (core_params.luma_gain),
+    .chroma_gain   (core_params.chroma_gain),
+    .nco_increment (core_params.nco_increment),
+    .hue           (core_params.hue),
+    .active_start  (applied_params_core.active_start),
+    .blank_level_before   (line_params.blank_level),
+    .luma_gain_before     (line_params.luma_gain),
+    .chroma_gain_before   (line_params.chroma_gain),
+    .nco_increment_before (line_params.nco_increment),
+    .hue_before           (line_params.hue),
     .pix_valid     (pix_valid),
     .pix_x         (pix_x),
     .pix_first     (pix_first),
     .pix_last      (pix_last),
+    .pix_parity    (pix_parity),
     .pix_y         (pix_y),
     .pix_cb        (pix_cb),
     .pix_cr        (pix_cr)
@@ -366,9 +381,11 @@ module video_lane
     .frame_locked        (locked_synced),
     .active_line_start   (active_line_start),
     .active_line         (active_line),
+    .active_half         (active_slot[0]),
     .active_blocks       (applied_params_core.active_length[10:3]),
     .proc_start          (proc_start),
     .proc_line           (proc_line),
+    .proc_half           (proc_slot[0]),
     .proc_last           (proc_last),
     .proc_length         (proc_length),
     .line_push           (line_push),
@@ -411,6 +428,7 @@ module video_lane
   logic [2:0]  ref_pix_position;
   logic        ref_pix_first;
   logic        ref_pix_last;
+  logic        ref_pix_parity;
   logic [7:0]  ref_pix_y;
   logic [7:0]  ref_pix_cb;
   logic [7:0]  ref_pix_cr;
@@ -438,6 +456,7 @@ module video_lane
     .pix_position          (pix_x[2:0]),
     .pix_first             (pix_first),
     .pix_last              (pix_last),
+    .pix_parity            (pix_parity),
     .pix_y                 (pix_y),
     .pix_cb                (pix_cb),
     .pix_cr                (pix_cr),
@@ -445,6 +464,7 @@ module video_lane
     .ref_pix_position      (ref_pix_position),
     .ref_pix_first         (ref_pix_first),
     .ref_pix_last          (ref_pix_last),
+    .ref_pix_parity        (ref_pix_parity),
     .ref_pix_y             (ref_pix_y),
     .ref_pix_cb            (ref_pix_cb),
     .ref_pix_cr            (ref_pix_cr),
@@ -475,6 +495,7 @@ module video_lane
   logic [1:0]  motion_position;
   logic        motion_first;
   logic        motion_last;
+  logic        motion_parity;
   logic [7:0]  motion_y;
   logic [7:0]  motion_cb;
   logic [7:0]  motion_cr;
@@ -488,10 +509,15 @@ module video_lane
     .clk                (clk_back),
     .rst_n              (rst_core_n),
     .soft_reset         (core_soft_reset),
-    .motion_threshold_y (line_params.motion_threshold_y),
-    .motion_threshold_c (line_params.motion_threshold_c),
-    .motion_shift       (line_params.motion_shift),
-    .spread_decay       (line_params.spread_decay),
+    .set_parity         (set_parity),
+    .motion_threshold_y (core_params.motion_threshold_y),
+    .motion_threshold_c (core_params.motion_threshold_c),
+    .motion_shift       (core_params.motion_shift),
+    .spread_decay       (core_params.spread_decay),
+    .motion_threshold_y_before (line_params.motion_threshold_y),
+    .motion_threshold_c_before (line_params.motion_threshold_c),
+    .motion_shift_before       (line_params.motion_shift),
+    .spread_decay_before       (line_params.spread_decay),
     .line_push          (line_push),
     .line_zero_history  (line_first || !line_has_reference),
     .line_words         (line_length[10:2]),
@@ -499,6 +525,7 @@ module video_lane
     .in_position        (ref_pix_position[1:0]),
     .in_first           (ref_pix_first),
     .in_last            (ref_pix_last),
+    .in_parity          (ref_pix_parity),
     .in_y               (ref_pix_y),
     .in_cb              (ref_pix_cb),
     .in_cr              (ref_pix_cr),
@@ -510,6 +537,7 @@ module video_lane
     .out_position       (motion_position),
     .out_first          (motion_first),
     .out_last           (motion_last),
+    .out_parity         (motion_parity),
     .out_y              (motion_y),
     .out_cb             (motion_cb),
     .out_cr             (motion_cr),
@@ -526,15 +554,22 @@ module video_lane
     .clk              (clk_back),
     .rst_n            (rst_core_n),
     .soft_reset       (core_soft_reset),
-    .k_table_y        (line_k_table_y),
-    .k_table_c        (line_k_table_c),
-    .limit_y          (line_params.limit_y),
-    .limit_c          (line_params.limit_c),
-    .tnr_enable       (line_params.tnr_enable),
+    .set_parity       (set_parity),
+    .k_table_y        (core_params.k_table_y),
+    .k_table_c        (core_params.k_table_c),
+    .limit_y          (core_params.limit_y),
+    .limit_c          (core_params.limit_c),
+    .tnr_enable       (core_params.tnr_enable),
+    .k_table_y_before (line_k_table_y),
+    .k_table_c_before (line_k_table_c),
+    .limit_y_before   (line_params.limit_y),
+    .limit_c_before   (line_params.limit_c),
+    .tnr_enable_before (line_params.tnr_enable),
     .in_valid         (motion_valid),
     .in_odd           (motion_position[0]),
     .in_first         (motion_first),
     .in_last          (motion_last),
+    .in_parity        (motion_parity),
     .in_y             (motion_y),
     .in_cb            (motion_cb),
     .in_cr            (motion_cr),
@@ -574,6 +609,8 @@ module video_lane
   // registered, it misses the pixel pushed in its own cycle, and the comb reports
   // an issue one cycle after it acts on the enable. The bound of 27 therefore
   // keeps samples in flight plus FIFO entries at 29 or fewer.
+  logic [5:0] in_flight;
+
   always_ff @(posedge clk_back or negedge rst_core_n) begin
     if (!rst_core_n) begin
       in_flight    <= '0;

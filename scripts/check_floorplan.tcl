@@ -35,10 +35,12 @@ if {[$die dx] != [$die dy]} {
 # line-parameter copies of both lanes, 37,200 um2 at placement) raise that by
 # 1.5 points on the same outline, and release 1.4's frame hand-over (42
 # registers and their logic, with the remapping that came with them, 8,200 um2)
-# by 0.3 more, so a placement is held at 53.8%. The buffers that placement, the
+# by 0.3 more, and release 1.5's second set at each stage behind the line memory
+# (the set selects and the frame parity of every sample, 10,000 um2) by 0.4
+# more, so a placement is held at 54.2%. The buffers that placement, the
 # clock tree and timing repair add, and the antenna diodes, are not counted, the
 # same as when the die was sized.
-set utilization_limit 53.8
+set utilization_limit 54.2
 set cell_area 0.0
 set sram_area 0.0
 set srams {}
