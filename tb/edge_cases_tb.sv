@@ -34,14 +34,14 @@ module edge_cases_tb;
   localparam int CHROMA_GAIN        = 128;
   localparam int RESET_HUE          = 0;
   localparam int COMB_THRESHOLD     = 16;
-  localparam int CHROMA_TAPS        = 5;
+  localparam int CHROMA_TAPS        = kerala_pkg::CHROMA_TAPS;
 
-  // Camera levels, with pulses 4 and 12 samples over HSYNC_MIN and VSYNC_MIN
+  // Camera levels
   localparam int CAMERA_BLANK    = 240;
   localparam int SYNC_TIP        = 16;
   localparam int BURST_AMPLITUDE = 40;
-  localparam int HSYNC_MIN       = 8;
-  localparam int VSYNC_MIN       = 24;
+
+  localparam int FRAMES = 64;
 
   localparam real SPI_SLOW_HALF = 400.0;
 
@@ -86,8 +86,11 @@ module edge_cases_tb;
   bit miso_seen;
   int own_rises;
 
-  // The lane under test
+  // The lane under test, and its partner, which takes the same camera when
+  // both lanes run
   int lane;
+  int partner;
+  int lanes;
   logic [9:0] camera_d;
   logic [7:0] lane_vout_d;
   logic lane_vout_clk;
@@ -112,21 +115,30 @@ module edge_cases_tb;
   int active_lines;
   int burst_start;
   int burst_length;
+  int hsync_min;
+  int vsync_min;
   int frame_lines;
 
+  // Camera sync pulses
+  int hsync_pulse;
+  int vsync_pulse;
+
   // Blank level and NCO increment of each frame, for the chip and the camera
-  int frame_blank [0:15];
-  longint frame_nco [0:15];
-  longint camera_nco [0:15];
+  int frame_blank [0:FRAMES-1];
+  longint frame_nco [0:FRAMES-1];
+  longint camera_nco [0:FRAMES-1];
 
   // Geometry, demodulator settings and picture of each frame. The picture
   // of a frame can be rolled down by some lines, so that its lines differ
   // from those of the frame before in the same comb slots.
-  int frame_first_line [0:15];
-  int frame_active_start [0:15];
-  int frame_hue [0:15];
-  int frame_luma_gain [0:15];
-  int frame_roll [0:15];
+  int frame_first_line [0:FRAMES-1];
+  int frame_active_start [0:FRAMES-1];
+  int frame_hue [0:FRAMES-1];
+  int frame_luma_gain [0:FRAMES-1];
+  int frame_roll [0:FRAMES-1];
+
+  // AFE clock edge at the start of the stream
+  int stream_edge;
 
   int sine_table [0:255];
   int cordic_step [0:13];
@@ -143,10 +155,26 @@ module edge_cases_tb;
   logic [7:0] active_bytes [0:63][0:255];
   int actives_seen;
 
+  // Active lines of the partner's port
+  logic [7:0] partner_vout_d;
+  logic [7:0] partner_recent [0:3];
+  bit partner_in_body;
+  bit partner_blank;
+  int partner_count;
+  logic [7:0] partner_bytes [0:63][0:255];
+  int partner_actives;
+
   // SDRAM bursts per bank and row
   int open_row [0:3];
   int read_bursts [0:3][0:1023];
   int write_bursts [0:3][0:1023];
+
+  // Read and write bursts in order, with the AFE clock edge of each
+  int bursts_logged;
+  bit burst_write [0:4095];
+  int burst_bank [0:4095];
+  int burst_row [0:4095];
+  int burst_edge [0:4095];
 
   kerala_tnr dut (
     .afe0_d      (afe0_d),
@@ -241,10 +269,11 @@ module edge_cases_tb;
     .content_line  (content_line)
   );
 
-  assign afe0_d = lane == 0 ? camera_d : 10'(CAMERA_BLANK);
-  assign afe1_d = lane == 1 ? camera_d : 10'(CAMERA_BLANK);
+  assign afe0_d = lane == 0 || lanes == 2 ? camera_d : 10'(CAMERA_BLANK);
+  assign afe1_d = lane == 1 || lanes == 2 ? camera_d : 10'(CAMERA_BLANK);
   assign lane_vout_d = lane == 0 ? vout0_d : vout1_d;
   assign lane_vout_clk = lane == 0 ? vout0_clk : vout1_clk;
+  assign partner_vout_d = lane == 0 ? vout1_d : vout0_d;
 
   assign spi_sclk = own_spi ? own_sclk : host_sclk;
   assign spi_cs_n = own_spi ? own_cs_n : host_cs_n;
@@ -360,8 +389,38 @@ module edge_cases_tb;
     end
   end
 
+  // The partner's port, taken the same way
+  initial begin
+    partner_in_body = 0;
+    partner_count = 0;
+    partner_actives = 0;
+    partner_recent = '{8'h10, 8'h10, 8'h10, 8'h10};
+  end
+
+  always @(negedge afe_clk) begin
+    partner_recent = '{partner_recent[1], partner_recent[2], partner_recent[3], partner_vout_d};
+    if (partner_recent[0] == 8'hFF && partner_recent[1] == 8'h00 && partner_recent[2] == 8'h00 && partner_recent[3][7]) begin
+      if (!partner_recent[3][4]) begin
+        partner_blank = partner_recent[3][5];
+        partner_count = 0;
+        partner_in_body = 1;
+      end else if (partner_in_body) begin
+        if (!partner_blank) begin
+          partner_actives++;
+        end
+        partner_in_body = 0;
+      end
+    end else if (partner_in_body) begin
+      if (!partner_blank && partner_count < 256) begin
+        partner_bytes[partner_actives % 64][partner_count] = partner_recent[3];
+      end
+      partner_count++;
+    end
+  end
+
   always @(negedge rst_n) begin
     in_body = 0;
+    partner_in_body = 0;
   end
 
   // SDRAM commands, read at the falling edge as the model does
@@ -369,12 +428,40 @@ module edge_cases_tb;
     if (rst_n === 1'b1 && sdram_cs_n === 1'b0) begin
       case ({sdram_ras_n, sdram_cas_n, sdram_we_n})
         3'b011: open_row[sdram_ba] = int'(sdram_a[9:0]);
-        3'b101: read_bursts[sdram_ba][open_row[sdram_ba]]++;
-        3'b100: write_bursts[sdram_ba][open_row[sdram_ba]]++;
+        3'b101: begin
+          read_bursts[sdram_ba][open_row[sdram_ba]]++;
+          log_burst(0);
+        end
+        3'b100: begin
+          write_bursts[sdram_ba][open_row[sdram_ba]]++;
+          log_burst(1);
+        end
         default: ;
       endcase
     end
   end
+
+  task automatic log_burst(input bit write);
+    burst_write[bursts_logged % 4096] = write;
+    burst_bank[bursts_logged % 4096] = int'(sdram_ba);
+    burst_row[bursts_logged % 4096] = open_row[sdram_ba];
+    burst_edge[bursts_logged % 4096] = afe_edge;
+    bursts_logged++;
+  endtask
+
+  // Bursts of one kind to a bank and row between two AFE clock edges
+  function automatic int bursts_between(input bit write, input int bank_number, input int row, input int from_edge,
+                                        input int to_edge);
+    int count;
+    count = 0;
+    for (int k = bursts_logged > 4096 ? bursts_logged - 4096 : 0; k < bursts_logged; k++) begin
+      if (burst_write[k % 4096] == write && burst_bank[k % 4096] == bank_number && burst_row[k % 4096] == row &&
+          burst_edge[k % 4096] >= from_edge && burst_edge[k % 4096] < to_edge) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
 
   // Registers
   task automatic write_register(input logic [6:0] address, input logic [15:0] value);
@@ -392,6 +479,18 @@ module edge_cases_tb;
     end
   endtask
 
+  task automatic write_partner(input logic [6:0] offset, input logic [15:0] value);
+    write_register((partner == 0 ? 7'h20 : 7'h40) + offset, value);
+  endtask
+
+  // The same write to both lanes when both run
+  task automatic write_lanes(input logic [6:0] offset, input logic [15:0] value);
+    write_lane(offset, value);
+    if (lanes == 2) begin
+      write_partner(offset, value);
+    end
+  endtask
+
   task automatic expect_register(input logic [6:0] address, input logic [15:0] mask, input logic [15:0] expected,
                                  input string what);
     logic [15:0] value;
@@ -401,9 +500,9 @@ module edge_cases_tb;
     end
   endtask
 
-  // The other lane stays in soft reset with its input at blank level
+  // The other lane stays in soft reset with its input at blank level, unless both run
   function automatic logic [15:0] other_lane_held();
-    return lane == 0 ? 16'h0002 : 16'h0001;
+    return lanes == 2 ? 16'h0000 : lane == 0 ? 16'h0002 : 16'h0001;
   endfunction
 
   function automatic logic [15:0] locked_bit();
@@ -423,17 +522,21 @@ module edge_cases_tb;
   endtask
 
   task automatic write_geometry();
-    write_lane(LINE_LENGTH, 16'(line_length));
-    write_lane(ACTIVE_START, 16'(active_start));
-    write_lane(ACTIVE_LENGTH, 16'(active_length));
-    write_lane(FIRST_ACTIVE_LINE, 16'(first_line));
-    write_lane(ACTIVE_LINES, 16'(active_lines));
-    write_lane(BURST_START, 16'(burst_start));
-    write_lane(BURST_LENGTH, 16'(burst_length));
-    write_lane(SYNC_THRESHOLD, 16'd128);
-    write_lane(SYNC_WIDTHS, 16'(VSYNC_MIN << 8 | HSYNC_MIN));
+    write_lanes(LINE_LENGTH, 16'(line_length));
+    write_lanes(ACTIVE_START, 16'(active_start));
+    write_lanes(ACTIVE_LENGTH, 16'(active_length));
+    write_lanes(FIRST_ACTIVE_LINE, 16'(first_line));
+    write_lanes(ACTIVE_LINES, 16'(active_lines));
+    write_lanes(BURST_START, 16'(burst_start));
+    write_lanes(BURST_LENGTH, 16'(burst_length));
+    write_lanes(SYNC_THRESHOLD, 16'd128);
+    write_lanes(SYNC_WIDTHS, 16'(vsync_min << 8 | hsync_min));
     u_sdram.line_words[lane] = active_length / 4;
     u_sdram.line_rows[lane] = active_lines;
+    if (lanes == 2) begin
+      u_sdram.line_words[partner] = active_length / 4;
+      u_sdram.line_rows[partner] = active_lines;
+    end
   endtask
 
   task automatic wait_ready();
@@ -524,7 +627,7 @@ module edge_cases_tb;
     int cb;
     int cr;
     int pulse;
-    pulse = vertical ? VSYNC_MIN + 12 : HSYNC_MIN + 4;
+    pulse = vertical ? vsync_pulse : hsync_pulse;
     for (int x = 0; x < line_length; x++) begin
       angle = 2.0 * 3.141592653589793 * real'(nco) / 4294967296.0 * x + 0.5 + 3.141592653589793 * (number % 2);
       level = CAMERA_BLANK;
@@ -560,7 +663,7 @@ module edge_cases_tb;
       end
     end
     u_source.sample_count = at;
-    u_source.set_sync(128, HSYNC_MIN, VSYNC_MIN);
+    u_source.set_sync(128, hsync_min, vsync_min);
     u_source.set_geometry(frame_active_start[0], frame_first_line[0], active_lines);
     for (int f = 1; f <= frames; f++) begin
       u_source.change_geometry(f, frame_first_line[f], active_lines);
@@ -659,7 +762,7 @@ module edge_cases_tb;
     longint sum_q;
     longint sum_u;
     longint sum_v;
-    int taps [0:4];
+    int taps [0:12];
     int b;
     int k;
     int beta;
@@ -675,7 +778,10 @@ module edge_cases_tb;
     int blank;
     longint nco;
     int start;
-    taps = '{1, 4, 6, 4, 1};
+    taps[0] = 1;
+    for (int t = 1; t < CHROMA_TAPS; t++) begin
+      taps[t] = taps[t - 1] * (CHROMA_TAPS - t) / t;
+    end
     blank = frame_blank[frame];
     nco = frame_nco[frame];
     start = frame_active_start[frame];
@@ -718,13 +824,13 @@ module edge_cases_tb;
       sum_u = 0;
       sum_v = 0;
       for (int t = 0; t < CHROMA_TAPS; t++) begin
-        if (2 * i + t - 2 >= 0 && 2 * i + t - 2 < active_length) begin
-          sum_u += taps[t] * u[2 * i + t - 2];
-          sum_v += taps[t] * v[2 * i + t - 2];
+        if (2 * i + t - CHROMA_TAPS / 2 >= 0 && 2 * i + t - CHROMA_TAPS / 2 < active_length) begin
+          sum_u += taps[t] * u[2 * i + t - CHROMA_TAPS / 2];
+          sum_v += taps[t] * v[2 * i + t - CHROMA_TAPS / 2];
         end
       end
-      cb = clamp(128 + int'(((sum_u >>> 4) * CHROMA_GAIN + 8192) >>> 14), 1, 254);
-      cr = clamp(128 + int'(((sum_v >>> 4) * CHROMA_GAIN + 8192) >>> 14), 1, 254);
+      cb = clamp(128 + int'(((sum_u >>> (CHROMA_TAPS - 1)) * CHROMA_GAIN + 8192) >>> 14), 1, 254);
+      cr = clamp(128 + int'(((sum_v >>> (CHROMA_TAPS - 1)) * CHROMA_GAIN + 8192) >>> 14), 1, 254);
       u_video.pass_bytes[base + 4 * i] = 8'(cb);
       u_video.pass_bytes[base + 4 * i + 1] = 8'(y_out[2 * i]);
       u_video.pass_bytes[base + 4 * i + 2] = 8'(cr);
@@ -764,34 +870,87 @@ module edge_cases_tb;
     end
   endtask
 
-  // Every byte of active line p of a frame as the port sent it, against the
-  // expected line. Lines are counted in the order they came out from first on.
-  task automatic check_line(input int first, input int frame, input int p, input string what);
+  function automatic int actives_out(input bit on_partner);
+    return on_partner ? partner_actives : actives_seen;
+  endfunction
+
+  function automatic logic [7:0] active_byte(input bit on_partner, input int line, input int position);
+    return on_partner ? partner_bytes[line % 64][position] : active_bytes[line % 64][position];
+  endfunction
+
+  // Every byte of active line p of a frame as the port of the lane, or of its
+  // partner, sent it, against the expected line. Lines are counted in the
+  // order they came out from first on.
+  task automatic check_line(input int first, input int frame, input int p, input string what, input bit on_partner = 0);
     int line;
     int base;
     int wrong;
+    int port;
     string listed;
     line = first + frame * active_lines + p;
-    if (line >= actives_seen || actives_seen - line > 64) begin
-      report($sformatf("frame %0d line %0d (%s) is not among the last 64 active lines out", frame, p, what));
+    port = on_partner ? partner : lane;
+    if (line >= actives_out(on_partner) || actives_out(on_partner) - line > 64) begin
+      report($sformatf("frame %0d line %0d (%s) is not among the last 64 active lines out of vout%0d", frame, p, what,
+                       port));
       return;
     end
     base = (frame * active_lines + p) * 2 * active_length;
     wrong = 0;
     listed = "";
     for (int b = 0; b < 2 * active_length; b++) begin
-      if (active_bytes[line % 64][b] !== u_video.pass_bytes[base + b]) begin
+      if (active_byte(on_partner, line, b) !== u_video.pass_bytes[base + b]) begin
         if (wrong < 6) begin
-          listed = {listed, $sformatf(" %0d:%02x/%02x", b, active_bytes[line % 64][b], u_video.pass_bytes[base + b])};
+          listed = {listed, $sformatf(" %0d:%02x/%02x", b, active_byte(on_partner, line, b), u_video.pass_bytes[base + b])};
         end
         wrong++;
       end
     end
     if (wrong > 0) begin
-      report($sformatf("frame %0d line %0d (%s): %0d of %0d bytes differ, byte:seen/expected%s", frame, p, what, wrong,
-                       2 * active_length, listed));
+      report($sformatf("frame %0d line %0d (%s) on vout%0d: %0d of %0d bytes differ, byte:seen/expected%s", frame, p, what,
+                       port, wrong, 2 * active_length, listed));
     end else begin
-      $display("frame %0d line %0d (%s): all %0d bytes as expected", frame, p, what, 2 * active_length);
+      $display("frame %0d line %0d (%s) on vout%0d: all %0d bytes as expected", frame, p, what, port,
+               2 * active_length);
+    end
+  endtask
+
+  // Active line p of a frame from both ports, byte for byte. Returns the
+  // number of the partner's bytes that differ from the pass-through picture.
+  task automatic compare_ports(input int first, input int first_partner, input int frame, input int p, input string what,
+                               output int filtered);
+    int line;
+    int partner_line;
+    int base;
+    int wrong;
+    string listed;
+    line = first + frame * active_lines + p;
+    partner_line = first_partner + frame * active_lines + p;
+    filtered = 0;
+    if (line >= actives_seen || actives_seen - line > 64 || partner_line >= partner_actives ||
+        partner_actives - partner_line > 64) begin
+      report($sformatf("frame %0d line %0d (%s) is not among the last 64 active lines out of both ports", frame, p, what));
+      return;
+    end
+    base = (frame * active_lines + p) * 2 * active_length;
+    wrong = 0;
+    listed = "";
+    for (int b = 0; b < 2 * active_length; b++) begin
+      if (partner_bytes[partner_line % 64][b] !== u_video.pass_bytes[base + b]) begin
+        filtered++;
+      end
+      if (active_bytes[line % 64][b] !== partner_bytes[partner_line % 64][b]) begin
+        if (wrong < 6) begin
+          listed = {listed, $sformatf(" %0d:%02x/%02x", b, active_bytes[line % 64][b], partner_bytes[partner_line % 64][b])};
+        end
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      report($sformatf("frame %0d line %0d (%s): %0d of %0d bytes differ between vout%0d and vout%0d, byte:vout%0d/vout%0d%s",
+                       frame, p, what, wrong, 2 * active_length, lane, partner, lane, partner, listed));
+    end else begin
+      $display("frame %0d line %0d (%s): vout%0d and vout%0d agree, %0d bytes off the pass-through picture", frame, p,
+               what, lane, partner, filtered);
     end
   endtask
 
@@ -826,7 +985,7 @@ module edge_cases_tb;
     burst_start = 4;
     burst_length = 16;
     frame_lines = first_line + active_lines + after;
-    for (int f = 0; f < 16; f++) begin
+    for (int f = 0; f < FRAMES; f++) begin
       frame_blank[f] = CAMERA_BLANK;
       frame_nco[f] = 64'h4000_0000;
       camera_nco[f] = 64'h4000_0000;
@@ -947,7 +1106,7 @@ module edge_cases_tb;
     old_blank = blank_change ? 0 : CAMERA_BLANK;
     new_blank = blank_change ? 900 : CAMERA_BLANK;
     what = blank_change ? "BLANK_LEVEL 0 to 900" : "NCO_INCREMENT 1c4f307f to 40000000";
-    for (int f = 0; f < 16; f++) begin
+    for (int f = 0; f < FRAMES; f++) begin
       frame_blank[f] = f > change ? new_blank : old_blank;
       frame_nco[f] = f > change ? new_nco : old_nco;
       camera_nco[f] = frame_nco[f];
@@ -1023,7 +1182,7 @@ module edge_cases_tb;
     new_hue = with_settings ? 16'h2000 : RESET_HUE;
     new_gain = with_settings ? 96 : RESET_LUMA_GAIN;
     new_nco = with_settings ? 64'h3C00_0000 : 64'h4000_0000;
-    for (int f = 0; f < 16; f++) begin
+    for (int f = 0; f < FRAMES; f++) begin
       frame_blank[f] = CAMERA_BLANK;
       frame_nco[f] = f > change ? new_nco : 64'h4000_0000;
       camera_nco[f] = frame_nco[f];
@@ -1109,6 +1268,411 @@ module edge_cases_tb;
              active_lines, what, change, u_video.lines_done);
   endtask
 
+  // Hand-over runs, in lines of exactly 2A + 8 sample clocks and frames whose
+  // last active line is their last line. Frames 0 and 1 lead in, and each
+  // change then takes three frames. FIRST_ACTIVE_LINE is written to 0 in the
+  // middle of a filtered frame (old), so that line 0 of the next frame (new)
+  // follows the old frame's last active line at once. It is written back in
+  // the new frame, and the frame after that (back) passes through as well,
+  // because every set change clears the valid bits. The next old frame
+  // follows it.
+  function automatic bit is_new_frame(input int frame, input int frames);
+    return frame >= 2 && frame < frames && (frame - 2) % 3 == 1;
+  endfunction
+
+  function automatic bit is_filtered_frame(input int frame);
+    return frame == 1 || frame >= 2 && (frame - 2) % 3 == 0;
+  endfunction
+
+  // At most the given number of changes, as many as the stream holds
+  function automatic int changes_that_fit(input int most);
+    int changes;
+    changes = most;
+    while (changes > 1 && (3 + 3 * changes > FRAMES || (4 + 3 * changes) * frame_lines * line_length > 131072 ||
+                           (3 + 3 * changes) * active_lines * 2 * active_length > 65536)) begin
+      changes--;
+    end
+    return changes;
+  endfunction
+
+  task automatic handover_frames(input int changes, input bit with_settings, output int frames);
+    bit changed;
+    frames = 3 + 3 * changes;
+    for (int f = 0; f < FRAMES; f++) begin
+      changed = is_new_frame(f, frames) && with_settings;
+      frame_blank[f] = CAMERA_BLANK;
+      frame_first_line[f] = is_new_frame(f, frames) ? 0 : first_line;
+      frame_active_start[f] = changed ? 20 : active_start;
+      frame_nco[f] = changed ? 64'h3C00_0000 : 64'h4000_0000;
+      camera_nco[f] = frame_nco[f];
+      frame_hue[f] = changed ? 16'h2000 : RESET_HUE;
+      frame_luma_gain[f] = changed ? 96 : RESET_LUMA_GAIN;
+      frame_roll[f] = is_new_frame(f, frames) ? 2 : 0;
+    end
+    if (frames > FRAMES || (frames + 1) * frame_lines * line_length > 131072 ||
+        frames * active_lines * 2 * active_length > 65536) begin
+      report($sformatf("%0d changes in frames of %0d lines do not fit the stream", changes, frame_lines));
+    end
+    watchdog_us = 600.0 + 1.5 * real'(frames * frame_lines * line_length) * afe_period / 1000.0;
+  endtask
+
+  // The set of a frame, written in the frame before
+  task automatic write_set(input int frame, input bit with_settings);
+    write_lanes(FIRST_ACTIVE_LINE, 16'(frame_first_line[frame]));
+    if (with_settings) begin
+      write_lanes(ACTIVE_START, 16'(frame_active_start[frame]));
+      write_lanes(HUE, 16'(frame_hue[frame]));
+      write_lanes(LUMA_GAIN, 16'(frame_luma_gain[frame]));
+      write_lanes(NCO_INCREMENT_HI, 16'(frame_nco[frame] >> 16));
+    end
+  endtask
+
+  task automatic expect_frame(input int frame, input string what);
+    if (u_source.frame_now() != frame || u_source.line_number_now() >= frame_lines - 1) begin
+      report($sformatf("%s ended in line %0d of frame %0d, not before the last line of frame %0d", what,
+                       u_source.line_number_now(), u_source.frame_now(), frame));
+    end
+  endtask
+
+  // The source times each line event from ACTIVE_START, so it takes the next
+  // frame's value during the last line of each frame
+  task automatic follow_active_start(input int frames);
+    for (int f = 0; f < frames; f++) begin
+      wait_line(f, frame_lines - 1);
+      u_source.active_start = frame_active_start[f + 1];
+    end
+  endtask
+
+  function automatic int edge_of_line(input int frame, input int number);
+    return stream_edge + u_source.sample_of(frame, number);
+  endfunction
+
+  // Underflow and sync-lost bits, and frame-locked bits, of the running lanes
+  function automatic logic [15:0] running_sticky();
+    return 16'h5000 << lane | (lanes == 2 ? 16'h5000 << partner : 16'h0000);
+  endfunction
+
+  function automatic logic [15:0] running_locked();
+    return 16'h0002 << lane | (lanes == 2 ? 16'h0002 << partner : 16'h0000);
+  endfunction
+
+  task automatic expect_no_losses();
+    logic [15:0] late;
+    logic [15:0] dropped;
+    read_register(LATE_COUNT, late);
+    read_register(DROP_COUNT, dropped);
+    for (int l = 0; l < 2; l++) begin
+      if ((l == lane || lanes == 2) && (late[8 * l +: 8] != 0 || dropped[8 * l +: 8] != 0)) begin
+        report($sformatf("lane %0d: late count %0d, dropped count %0d, expected none", l, late[8 * l +: 8],
+                         dropped[8 * l +: 8]));
+      end
+    end
+  endtask
+
+  // Four active lines after FIRST_ACTIVE_LINE 5, so that line 0 of the new
+  // frame comes while the lane is still draining line 3 of the old one. That
+  // line 0 must come out whole, byte for byte the pass-through picture, and
+  // no underflow bit may rise. With +lanes=2 both lanes run the same camera
+  // and take the same writes. With +lanes=1 the partner stays in soft reset.
+  // The _set run also writes ACTIVE_START, HUE, LUMA_GAIN and NCO_INCREMENT
+  // with each change.
+  task automatic run_handover_even(input bit with_settings);
+    int changes;
+    int frames;
+    int writes;
+    int old_frame;
+    int new_frame;
+    int first_active;
+    int first_partner;
+    int failed;
+    int errors_before;
+    logic [15:0] status;
+    logic [15:0] sticky;
+    string what;
+    if (!$value$plusargs("lanes=%d", lanes)) begin
+      lanes = 2;
+    end
+    line_length = 136;
+    active_start = 11;
+    active_length = 64;
+    active_lines = 4;
+    burst_start = 2;
+    burst_length = 8;
+    hsync_min = 6;
+    vsync_min = 14;
+    hsync_pulse = 10;
+    vsync_pulse = 16;
+
+    // Frames of 9 lines, longer where the writes of one change, about 5.1 us
+    // each, do not fit between line 1 and the last line
+    writes = lanes * (with_settings ? 5 : 1);
+    first_line = 5;
+    while (real'((first_line + active_lines - 2) * line_length) * afe_period < writes * 5100.0) begin
+      first_line++;
+    end
+    frame_lines = first_line + active_lines;
+    if (!$value$plusargs("changes=%d", changes)) begin
+      changes = changes_that_fit(16);
+    end
+    handover_frames(changes, with_settings, frames);
+
+    pulse_reset(200.0);
+    write_geometry();
+    build_stream(frames, 2);
+    wait_ready();
+    wait_geometry();
+    release_lane();
+    u_video.restart(RULE_PASS);
+    for (int f = 0; f < frames; f++) begin
+      if (is_filtered_frame(f)) begin
+        u_video.set_rule(f, RULE_LIMIT);
+      end
+    end
+    first_active = actives_seen;
+    first_partner = partner_actives;
+    u_source.start(0);
+    stream_edge = afe_edge;
+    if (with_settings) begin
+      fork
+        follow_active_start(frames);
+      join_none
+    end
+
+    failed = 0;
+    for (int k = 0; k < changes; k++) begin
+      old_frame = 2 + 3 * k;
+      new_frame = old_frame + 1;
+
+      // New set in the middle of the old frame, and back in the new one
+      wait_line(old_frame, 1);
+      write_set(new_frame, with_settings);
+      expect_frame(old_frame, "the change to FIRST_ACTIVE_LINE 0");
+      wait_line(new_frame, 1);
+      write_set(new_frame + 1, with_settings);
+      expect_frame(new_frame, $sformatf("the change back to FIRST_ACTIVE_LINE %0d", first_line));
+
+      // Line 0 of the new frame on each port, and the sticky bits, which are
+      // cleared so that each change is judged alone
+      wait_line(new_frame + 1, 1);
+      errors_before = errors;
+      check_line(first_active, new_frame, 0, "line 0 after the hand-over");
+      if (lanes == 2) begin
+        check_line(first_partner, new_frame, 0, "line 0 after the hand-over", 1);
+      end
+      read_register(STATUS, status);
+      $display("change %0d: STATUS %04x after frame %0d", k, status, new_frame);
+      if ((status & running_locked()) != running_locked()) begin
+        report($sformatf("change %0d: STATUS %04x, a running lane is not frame locked", k, status));
+      end
+      sticky = status & running_sticky();
+      if (sticky != 0) begin
+        report($sformatf("change %0d: STATUS %04x shows an underflow or a sync loss by frame %0d", k, status, new_frame));
+        write_register(STATUS, sticky);
+      end
+      if (errors != errors_before) begin
+        failed++;
+      end
+    end
+
+    wait_stream_end();
+    expect_lines(frames * active_lines);
+    expect_no_losses();
+    what = with_settings ? ", ACTIVE_START, HUE, LUMA_GAIN and NCO_INCREMENT" : "";
+    $display("%0d lane(s), CHROMA_TAPS %0d, afe_clk %0.3f ns, FIRST_ACTIVE_LINE %0d to 0%s and back %0d times: %0d changes failed, %0d active lines out",
+             lanes, CHROMA_TAPS, afe_period, first_line, what, changes, failed, u_video.lines_done);
+  endtask
+
+  // An odd number of active lines, so that the old frame's last line p is
+  // even and line 0 of the new frame follows it in the same buffer halves.
+  // Line p must still be filtered against its reference, be written back to
+  // its own frame's buffer and not be dropped. Both lanes run the same
+  // camera and settings, and only the lane under test changes
+  // FIRST_ACTIVE_LINE. The partner's output of the same line in the same
+  // frame is then the filtered value, and the frames before the first
+  // change show that the two lanes agree. With +lanes=1 the partner stays
+  // in soft reset and that comparison is left out.
+  task automatic run_handover_odd();
+    int changes;
+    int frames;
+    int last;
+    int bursts;
+    int old_frame;
+    int new_frame;
+    int back_frame;
+    int first_active;
+    int first_partner;
+    int reference;
+    int own;
+    int reads [0:1];
+    int own_writes;
+    int other_writes;
+    int filtered;
+    int ignored;
+    int from_edge;
+    int to_edge;
+    logic [15:0] old_status;
+    logic [15:0] status;
+    logic [15:0] dropped;
+    logic [1:0] valid;
+    if (!$value$plusargs("lines=%d", active_lines)) begin
+      active_lines = 9;
+    end
+    if (!$value$plusargs("first=%d", first_line)) begin
+      first_line = 4;
+    end
+    if (!$value$plusargs("lanes=%d", lanes)) begin
+      lanes = 2;
+    end
+    line_length = 136;
+    active_start = 10;
+    active_length = 64;
+    burst_start = 2;
+    burst_length = 8;
+    hsync_min = 6;
+    vsync_min = 14;
+    hsync_pulse = 10;
+    vsync_pulse = 16;
+    frame_lines = first_line + active_lines;
+    last = active_lines - 1;
+    bursts = active_length / 32;
+    if (!$value$plusargs("changes=%d", changes)) begin
+      changes = changes_that_fit(8);
+    end
+    handover_frames(changes, 0, frames);
+
+    pulse_reset(200.0);
+    write_geometry();
+    build_stream(frames, 2);
+    wait_ready();
+    wait_geometry();
+    release_lane();
+    u_video.restart(RULE_PASS);
+    for (int f = 0; f < frames; f++) begin
+      if (is_filtered_frame(f)) begin
+        u_video.set_rule(f, RULE_LIMIT);
+      end
+    end
+    first_active = actives_seen;
+    first_partner = partner_actives;
+    u_source.start(0);
+    stream_edge = afe_edge;
+
+    for (int k = 0; k < changes; k++) begin
+      old_frame = 2 + 3 * k;
+      new_frame = old_frame + 1;
+      back_frame = old_frame + 2;
+
+      // Change on the lane alone, in the middle of the old frame, then its
+      // valid bits once its first write-back is done
+      wait_line(old_frame, 1);
+      write_lane(FIRST_ACTIVE_LINE, 16'h0000);
+      expect_frame(old_frame, "the change to FIRST_ACTIVE_LINE 0");
+      if (active_lines >= 3) begin
+        wait_line(old_frame, first_line + 2);
+      end
+      read_register(STATUS, old_status);
+
+      // The new frame is not valid while it is being written
+      if (active_lines >= 3) begin
+        wait_line(new_frame, 3);
+        read_register(STATUS, status);
+        valid = lane == 0 ? status[5:4] : status[7:6];
+        if (valid != 2'b00) begin
+          report($sformatf("frame %0d (new): lane %0d frame buffer valid bits %b while the frame is written, expected 00",
+                           new_frame, lane, valid));
+        end
+      end else begin
+        wait_line(new_frame, 0);
+      end
+
+      // Back to the first set. The partner's SYNC_THRESHOLD moves by one
+      // code, which no camera sample lies between, so that its set changes
+      // as well and its back frame also passes through. Both lanes then
+      // filter the next old frame against the same reference.
+      write_lane(FIRST_ACTIVE_LINE, 16'(first_line));
+      if (lanes == 2) begin
+        write_partner(SYNC_THRESHOLD, 16'(k % 2 == 0 ? 129 : 128));
+      end
+      expect_frame(new_frame, "the change back");
+
+      // Back frame: no valid bit, nothing sticky, nothing dropped
+      wait_line(back_frame, 1);
+      read_register(STATUS, status);
+      $display("change %0d: STATUS %04x in frame %0d, %04x in frame %0d", k, old_status, old_frame, status, back_frame);
+      if ((status & 16'h0030 << 2 * lane) != 0 || (lanes == 2 && (status & 16'h0030 << 2 * partner) != 0) ||
+          (status & running_sticky()) != 0 || (status & running_locked()) != running_locked()) begin
+        report($sformatf("frame %0d (back): STATUS %04x, expected the lanes frame locked with no valid bit and nothing sticky",
+                         back_frame, status));
+      end
+      read_register(DROP_COUNT, dropped);
+      if (dropped[8 * lane +: 8] != 0 || (lanes == 2 && dropped[8 * partner +: 8] != 0)) begin
+        report($sformatf("change %0d: dropped counts %0d and %0d of lanes 0 and 1, expected none", k, dropped[7:0],
+                         dropped[15:8]));
+      end
+
+      // The old frame's reference buffer, from its reference reads, and its
+      // own buffer, the other one
+      from_edge = edge_of_line(old_frame, first_line);
+      to_edge = edge_of_line(new_frame, 0);
+      for (int b = 0; b < 2; b++) begin
+        reads[b] = 0;
+        for (int row = 0; row < active_lines; row++) begin
+          reads[b] += bursts_between(0, bank(b), row, from_edge, to_edge);
+        end
+      end
+      if ((reads[0] > 0) == (reads[1] > 0)) begin
+        report($sformatf("frame %0d (old): %0d and %0d reference read bursts from buffers 0 and 1, expected reads from one",
+                         old_frame, reads[0], reads[1]));
+      end
+      reference = reads[1] > reads[0] ? 1 : 0;
+      own = 1 - reference;
+      valid = lane == 0 ? old_status[5:4] : old_status[7:6];
+      if (!valid[reference] || (active_lines >= 3 && valid[own])) begin
+        report($sformatf("frame %0d (old): lane %0d frame buffer valid bits %b, expected buffer %0d's alone", old_frame,
+                         lane, valid, reference));
+      end
+
+      // Write-backs, row by row: the old frame's into its own buffer and the
+      // new frame's into the other
+      to_edge = edge_of_line(back_frame, 0);
+      for (int row = 0; row < active_lines; row++) begin
+        own_writes = bursts_between(1, bank(own), row, from_edge, to_edge);
+        other_writes = bursts_between(1, bank(reference), row, from_edge, to_edge);
+        if (own_writes != bursts || other_writes != bursts) begin
+          report($sformatf("row %0d: %0d write bursts to bank %0d (frame %0d) and %0d to bank %0d (frame %0d), expected %0d and %0d",
+                           row, own_writes, bank(own), old_frame, other_writes, bank(reference), new_frame, bursts, bursts));
+        end
+      end
+
+      // Every line of the old frame from both ports, and of the frames
+      // before the first change
+      if (lanes == 1) begin
+        continue;
+      end
+      if (k == 0) begin
+        for (int f = 0; f < 2; f++) begin
+          for (int p = 0; p < active_lines; p++) begin
+            compare_ports(first_active, first_partner, f, p, "before the changes", ignored);
+          end
+        end
+      end
+      for (int p = 0; p < active_lines; p++) begin
+        compare_ports(first_active, first_partner, old_frame, p, p == last ? "last line of the old frame" : "old frame",
+                      filtered);
+        if (p == last && filtered == 0) begin
+          report($sformatf("frame %0d line %0d on vout%0d is the pass-through picture, so it shows no filtering", old_frame,
+                           p, partner));
+        end
+      end
+    end
+
+    wait_stream_end();
+    expect_lines(frames * active_lines);
+    expect_no_losses();
+    $display("lanes %0d and %0d, CHROMA_TAPS %0d, %0d active lines, FIRST_ACTIVE_LINE %0d to 0 and back %0d times on lane %0d: %0d active lines out",
+             lane, partner, CHROMA_TAPS, active_lines, first_line, changes, lane, u_video.lines_done);
+  endtask
+
   // A geometry written in soft reset, the last register about 30 us before a
   // free-running line reference. The whole set must be in use from that
   // reference on, so 45 us after the last write the port runs lines of the
@@ -1131,7 +1695,7 @@ module edge_cases_tb;
     burst_start = 4;
     burst_length = 16;
     frame_lines = 12;
-    for (int f = 0; f < 16; f++) begin
+    for (int f = 0; f < FRAMES; f++) begin
       frame_blank[f] = CAMERA_BLANK;
       frame_nco[f] = 64'h4000_0000;
       camera_nco[f] = 64'h4000_0000;
@@ -1168,7 +1732,7 @@ module edge_cases_tb;
     write_lane(ACTIVE_LINES, 16'(active_lines));
     write_lane(BURST_START, 16'(burst_start));
     write_lane(BURST_LENGTH, 16'(burst_length));
-    write_lane(SYNC_WIDTHS, 16'(VSYNC_MIN << 8 | HSYNC_MIN));
+    write_lane(SYNC_WIDTHS, 16'(vsync_min << 8 | hsync_min));
     write_lane(ACTIVE_LENGTH, 16'(active_length));
     write_lane(LINE_LENGTH, 16'(line_length));
     last_write = u_spi.commit_time + 5.0 * core_period;
@@ -1324,7 +1888,7 @@ module edge_cases_tb;
         write_bursts[b][row] = 0;
       end
     end
-    for (int f = 0; f < 16; f++) begin
+    for (int f = 0; f < FRAMES; f++) begin
       frame_hue[f] = RESET_HUE;
       frame_luma_gain[f] = RESET_LUMA_GAIN;
       frame_roll[f] = 0;
@@ -1335,6 +1899,15 @@ module edge_cases_tb;
     if (!$value$plusargs("lane=%d", lane)) begin
       lane = 0;
     end
+    partner = 1 - lane;
+    lanes = 1;
+
+    // Sync widths, with camera pulses 4 and 12 samples over them
+    hsync_min = 8;
+    vsync_min = 24;
+    hsync_pulse = 12;
+    vsync_pulse = 36;
+    bursts_logged = 0;
     u_video.name = $sformatf("video%0d", lane);
     #10;
     u_sdram.clock_period = 2.0 * core_period;
@@ -1345,6 +1918,9 @@ module edge_cases_tb;
       "first_line_change": run_first_line_change(0);
       "first_line_set": run_first_line_change(1);
       "soft_reset_set": run_soft_reset_set();
+      "handover_even": run_handover_even(0);
+      "handover_even_set": run_handover_even(1);
+      "handover_odd": run_handover_odd();
       "spi_reset": begin
         if (!$value$plusargs("sclk=%s", level)) begin
           level = "low";
