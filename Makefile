@@ -5,7 +5,7 @@ HANDOFF_BUILD  := build/kerala_tnr
 PYTHON         ?= python3
 export TMPDIR  ?= /tmp
 
-.PHONY: all model-check cases bench mutants fourstate mutant-proofs test signoff clean
+.PHONY: all model-check cases bench mutants fourstate mutant-proofs edge-cases test signoff clean
 
 all: gds
 
@@ -43,6 +43,17 @@ mutant-proofs:
 	  proof-scheduler-bursts     "$(PROOF) sdram_scheduler tests/faults/mutant_scheduler_bursts.patch $(PROOF_DIR)/scheduler_bursts" \
 	  proof-reader-remaining     "$(PROOF) line_memory_reader tests/faults/mutant_line_reader_remaining.patch $(PROOF_DIR)/reader_remaining" \
 	  proof-control-word0        "$(PROOF) sdram_scheduler tests/faults/mutant_write_feed_word0.patch $(PROOF_DIR)/write_feed_word0; test \$$? -eq 1"
+
+# Frame hand-over runs of edge_cases_tb on a build with CHROMA_TAPS 13. The
+# sign-off configuration runs them on the design's own CHROMA_TAPS.
+EDGE_DIR ?= build/edge_cases
+edge-cases:
+	scripts/edge_cases.sh 13 $(EDGE_DIR) \
+	  "+test=handover_even" \
+	  "+test=handover_even +lanes=1 +afe_ns=8.333" \
+	  "+test=handover_even_set +lanes=1" \
+	  "+test=handover_odd" \
+	  "+test=handover_odd +lines=1 +first=6"
 
 # Continuous integration
 test:
