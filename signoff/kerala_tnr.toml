@@ -157,7 +157,7 @@ timescale = "1ns/1ps"
 plusargs = ["+test=lanes +afe_ns=13.468", "+test=lanes +afe_ns=8.333", "+test=race +lane=0 +afe_ns=8.333",
             "+test=race +lane=1 +afe_ns=13.468", "+test=resets +afe_ns=13.468"]
 
-# Benches of the frame-start, parameter-load, soft-reset geometry and SPI reset rules
+# Benches of the frame-start, parameter-load, frame hand-over, soft-reset geometry and SPI reset rules
 [[extra_bench]]
 top = "edge_cases_tb"
 files = ["tb/afe_source.sv", "tb/video_checker.sv", "tb/spi_host.sv", "tb/sdram_model.sv", "tb/pin_checker.sv",
@@ -166,4 +166,5 @@ timescale = "1ns/1ps"
 plusargs = ["+test=last_lines +lane=0", "+test=last_lines +lane=1 +after=1", "+test=nco_change +lane=0",
             "+test=blank_change +lane=1", "+test=soft_reset_set +lane=0", "+test=soft_reset_set +lane=1",
             "+test=spi_reset +sclk=low", "+test=spi_reset +sclk=high", "+test=first_line_change +lane=0 +lines=6",
-            "+test=first_line_change +lane=1 +lines=9", "+test=first_line_set +lane=0 +lines=7"]
+            "+test=first_line_change +lane=1 +lines=9", "+test=first_line_set +lane=0 +lines=7", "+test=handover_even",
+            "+test=handover_even +lanes=1 +afe_ns=8.333", "+test=handover_odd", "+test=handover_odd +lines=1 +first=6"]
