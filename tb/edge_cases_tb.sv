@@ -1514,6 +1514,7 @@ module edge_cases_tb;
     logic [15:0] status;
     logic [15:0] dropped;
     logic [1:0] valid;
+    string running;
     if (!$value$plusargs("lines=%d", active_lines)) begin
       active_lines = 9;
     end
@@ -1669,8 +1670,10 @@ module edge_cases_tb;
     wait_stream_end();
     expect_lines(frames * active_lines);
     expect_no_losses();
-    $display("lanes %0d and %0d, CHROMA_TAPS %0d, %0d active lines, FIRST_ACTIVE_LINE %0d to 0 and back %0d times on lane %0d: %0d active lines out",
-             lane, partner, CHROMA_TAPS, active_lines, first_line, changes, lane, u_video.lines_done);
+    running = lanes == 2 ? $sformatf("lanes %0d and %0d", lane, partner) :
+                           $sformatf("lane %0d alone, lane %0d in soft reset", lane, partner);
+    $display("%s, CHROMA_TAPS %0d, %0d active lines, FIRST_ACTIVE_LINE %0d to 0 and back %0d times on lane %0d: %0d active lines out",
+             running, CHROMA_TAPS, active_lines, first_line, changes, lane, u_video.lines_done);
   endtask
 
   // A geometry written in soft reset, the last register about 30 us before a
