@@ -53,7 +53,9 @@ edge-cases:
 	  "+test=handover_even +lanes=1 +afe_ns=8.333" \
 	  "+test=handover_even_set +lanes=1" \
 	  "+test=handover_odd" \
-	  "+test=handover_odd +lines=1 +first=6"
+	  "+test=handover_odd +lines=1 +first=6" \
+	  "+test=handover_odd_set +lane=1" \
+	  "+test=handover_odd_set +lane=0"
 
 # Continuous integration
 test:

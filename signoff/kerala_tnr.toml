@@ -167,4 +167,5 @@ plusargs = ["+test=last_lines +lane=0", "+test=last_lines +lane=1 +after=1", "+t
             "+test=blank_change +lane=1", "+test=soft_reset_set +lane=0", "+test=soft_reset_set +lane=1",
             "+test=spi_reset +sclk=low", "+test=spi_reset +sclk=high", "+test=first_line_change +lane=0 +lines=6",
             "+test=first_line_change +lane=1 +lines=9", "+test=first_line_set +lane=0 +lines=7", "+test=handover_even",
-            "+test=handover_even +lanes=1 +afe_ns=8.333", "+test=handover_odd", "+test=handover_odd +lines=1 +first=6"]
+            "+test=handover_even +lanes=1 +afe_ns=8.333", "+test=handover_odd", "+test=handover_odd +lines=1 +first=6",
+            "+test=handover_odd_set +lane=1", "+test=handover_odd_set +lane=0"]

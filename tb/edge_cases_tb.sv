@@ -25,6 +25,11 @@ module edge_cases_tb;
   localparam logic [6:0] NCO_INCREMENT_LO  = 7'h0C;
   localparam logic [6:0] NCO_INCREMENT_HI  = 7'h0D;
   localparam logic [6:0] HUE               = 7'h0E;
+  localparam logic [6:0] MOTION_THRESHOLD  = 7'h10;
+  localparam logic [6:0] MOTION_CONTROL    = 7'h11;
+  localparam logic [6:0] LIMIT             = 7'h12;
+  localparam logic [6:0] K_TABLE_Y_0       = 7'h13;
+  localparam logic [6:0] K_TABLE_C_0       = 7'h17;
   localparam logic [6:0] FILTER_CONTROL    = 7'h1B;
 
   // Reset values and fixed settings of the lane registers
@@ -136,6 +141,9 @@ module edge_cases_tb;
   int frame_hue [0:FRAMES-1];
   int frame_luma_gain [0:FRAMES-1];
   int frame_roll [0:FRAMES-1];
+
+  // Offset added to the luma and both chroma components of a frame's picture
+  int frame_lift [0:FRAMES-1];
 
   // AFE clock edge at the start of the stream
   int stream_edge;
@@ -607,20 +615,20 @@ module edge_cases_tb;
 
   // Camera picture: a luma ramp with colour bars, and a luma step from line to line so that
   // the comb takes both its branches
-  task automatic picture(input int p, input int j, output int y, output int cb, output int cr);
+  task automatic picture(input int p, input int j, input int lift, output int y, output int cb, output int cr);
     int bars_cb [0:7];
     int bars_cr [0:7];
     bars_cb = '{128, 44, 156, 72, 184, 100, 212, 128};
     bars_cr = '{128, 142, 44, 58, 198, 212, 114, 128};
-    y = 70 + 120 * j / active_length + 6 * (p % 4);
-    cb = bars_cb[j * 8 / active_length];
-    cr = bars_cr[j * 8 / active_length];
+    y = 70 + 120 * j / active_length + 6 * (p % 4) + lift;
+    cb = bars_cb[j * 8 / active_length] + lift;
+    cr = bars_cr[j * 8 / active_length] + lift;
   endtask
 
   // One line of the camera, ending in the sync pulse of the next line.
   // Luma sits at blank + 3 x (Y - 16) and chroma at unit scale.
   task automatic camera_line(inout int at, input int number, input int p, input bit vertical, input longint nco,
-                             input int start);
+                             input int start, input int lift = 0);
     real angle;
     real level;
     int y;
@@ -635,7 +643,7 @@ module edge_cases_tb;
         level = level - BURST_AMPLITUDE * $sin(angle);
       end
       if (p >= 0 && x >= start && x < start + active_length) begin
-        picture(p, x - start, y, cb, cr);
+        picture(p, x - start, lift, y, cb, cr);
         level = CAMERA_BLANK + 3 * (y - 16) + (cb - 128) * $sin(angle) + (cr - 128) * $cos(angle);
       end
       if (x >= line_length - pulse) begin
@@ -659,7 +667,7 @@ module edge_cases_tb;
       for (int n = 0; n < (f < frames ? frame_lines : tail); n++) begin
         p = n >= frame_first_line[f] && n < frame_first_line[f] + active_lines ? n - frame_first_line[f] : -1;
         camera_line(at, n, p < 0 ? -1 : p + frame_roll[f], f < frames && n == frame_lines - 1, camera_nco[f],
-                    frame_active_start[f]);
+                    frame_active_start[f], frame_lift[f]);
       end
     end
     u_source.sample_count = at;
@@ -1482,6 +1490,23 @@ module edge_cases_tb;
              lanes, CHROMA_TAPS, afe_period, first_line, what, changes, failed, u_video.lines_done);
   endtask
 
+  // Filter set of the lane, the old one or the new one
+  task automatic write_filter_set(input bit changed, input bit on_partner = 0);
+    logic [6:0] offsets [0:5];
+    logic [15:0] old_set [0:5];
+    logic [15:0] new_set [0:5];
+    offsets = '{K_TABLE_Y_0, K_TABLE_C_0, LIMIT, MOTION_THRESHOLD, MOTION_CONTROL, FILTER_CONTROL};
+    old_set = '{16'h89AB, 16'h89AB, 16'h0606, 16'h0808, 16'h0F00, 16'h0001};
+    new_set = '{16'h0000, 16'h0000, 16'h0101, 16'h0000, 16'h0002, 16'h0000};
+    for (int r = 0; r < 6; r++) begin
+      if (on_partner) begin
+        write_partner(offsets[r], changed ? new_set[r] : old_set[r]);
+      end else begin
+        write_lane(offsets[r], changed ? new_set[r] : old_set[r]);
+      end
+    end
+  endtask
+
   // An odd number of active lines, so that the old frame's last line p is
   // even and line 0 of the new frame follows it in the same buffer halves.
   // Line p must still be filtered against its reference, be written back to
@@ -1491,7 +1516,15 @@ module edge_cases_tb;
   // frame is then the filtered value, and the frames before the first
   // change show that the two lanes agree. With +lanes=1 the partner stays
   // in soft reset and that comparison is left out.
-  task automatic run_handover_odd();
+  //
+  // The _set run also gives the lane under test a new filter set with each
+  // change, which its last old line must not take, and restores the old set
+  // with the change back. The partner keeps the old set throughout. Frames
+  // alternate in brightness and colour by 4 codes, and the old set's motion
+  // thresholds of 8 and SPREAD_DECAY of 15 keep that from reading as motion,
+  // so that the filter moves many bytes of a line toward its reference. The
+  // frames grow until the writes fit.
+  task automatic run_handover_odd(input bit with_settings);
     int changes;
     int frames;
     int last;
@@ -1514,7 +1547,9 @@ module edge_cases_tb;
     logic [15:0] status;
     logic [15:0] dropped;
     logic [1:0] valid;
+    int writes;
     string running;
+    string what;
     if (!$value$plusargs("lines=%d", active_lines)) begin
       active_lines = 9;
     end
@@ -1533,16 +1568,34 @@ module edge_cases_tb;
     vsync_min = 14;
     hsync_pulse = 10;
     vsync_pulse = 16;
+
+    // Writes of the change from line 1 of the old frame, and of the change
+    // back after the STATUS read in line 3 of the new one, about 5.1 us each
+    writes = 7;
     frame_lines = first_line + active_lines;
+    while (with_settings && (real'((frame_lines - 2) * line_length) * afe_period < writes * 5100.0 ||
+                             real'((frame_lines - 4) * line_length) * afe_period < (writes + lanes) * 5100.0)) begin
+      first_line++;
+      frame_lines++;
+    end
     last = active_lines - 1;
     bursts = active_length / 32;
     if (!$value$plusargs("changes=%d", changes)) begin
-      changes = changes_that_fit(8);
+      changes = changes_that_fit(with_settings ? 4 : 8);
     end
     handover_frames(changes, 0, frames);
+    for (int f = 0; f < FRAMES; f++) begin
+      frame_lift[f] = with_settings ? 4 * (f % 2) : 0;
+    end
 
     pulse_reset(200.0);
     write_geometry();
+    if (with_settings) begin
+      write_filter_set(0);
+      if (lanes == 2) begin
+        write_filter_set(0, 1);
+      end
+    end
     build_stream(frames, 2);
     wait_ready();
     wait_geometry();
@@ -1567,6 +1620,9 @@ module edge_cases_tb;
       // valid bits once its first write-back is done
       wait_line(old_frame, 1);
       write_lane(FIRST_ACTIVE_LINE, 16'h0000);
+      if (with_settings) begin
+        write_filter_set(1);
+      end
       expect_frame(old_frame, "the change to FIRST_ACTIVE_LINE 0");
       if (active_lines >= 3) begin
         wait_line(old_frame, first_line + 2);
@@ -1591,6 +1647,9 @@ module edge_cases_tb;
       // as well and its back frame also passes through. Both lanes then
       // filter the next old frame against the same reference.
       write_lane(FIRST_ACTIVE_LINE, 16'(first_line));
+      if (with_settings) begin
+        write_filter_set(0);
+      end
       if (lanes == 2) begin
         write_partner(SYNC_THRESHOLD, 16'(k % 2 == 0 ? 129 : 128));
       end
@@ -1664,6 +1723,10 @@ module edge_cases_tb;
           report($sformatf("frame %0d line %0d on vout%0d is the pass-through picture, so it shows no filtering", old_frame,
                            p, partner));
         end
+        if (p == last && with_settings && filtered < active_length / 2) begin
+          report($sformatf("frame %0d line %0d on vout%0d: %0d bytes off the pass-through picture, expected at least %0d",
+                           old_frame, p, partner, filtered, active_length / 2));
+        end
       end
     end
 
@@ -1672,8 +1735,9 @@ module edge_cases_tb;
     expect_no_losses();
     running = lanes == 2 ? $sformatf("lanes %0d and %0d", lane, partner) :
                            $sformatf("lane %0d alone, lane %0d in soft reset", lane, partner);
-    $display("%s, CHROMA_TAPS %0d, %0d active lines, FIRST_ACTIVE_LINE %0d to 0 and back %0d times on lane %0d: %0d active lines out",
-             running, CHROMA_TAPS, active_lines, first_line, changes, lane, u_video.lines_done);
+    what = with_settings ? " with a new filter set" : "";
+    $display("%s, CHROMA_TAPS %0d, %0d active lines, FIRST_ACTIVE_LINE %0d to 0%s and back %0d times on lane %0d: %0d active lines out",
+             running, CHROMA_TAPS, active_lines, first_line, what, changes, lane, u_video.lines_done);
   endtask
 
   // A geometry written in soft reset, the last register about 30 us before a
@@ -1895,6 +1959,7 @@ module edge_cases_tb;
       frame_hue[f] = RESET_HUE;
       frame_luma_gain[f] = RESET_LUMA_GAIN;
       frame_roll[f] = 0;
+      frame_lift[f] = 0;
     end
     if (!$value$plusargs("test=%s", test)) begin
       test = "last_lines";
@@ -1923,7 +1988,8 @@ module edge_cases_tb;
       "soft_reset_set": run_soft_reset_set();
       "handover_even": run_handover_even(0);
       "handover_even_set": run_handover_even(1);
-      "handover_odd": run_handover_odd();
+      "handover_odd": run_handover_odd(0);
+      "handover_odd_set": run_handover_odd(1);
       "spi_reset": begin
         if (!$value$plusargs("sclk=%s", level)) begin
           level = "low";
