@@ -65,6 +65,7 @@ test:
 	  bench      "$(MAKE) bench" \
 	  mutants    "$(MAKE) mutants" \
 	  fourstate  "$(MAKE) fourstate" \
+	  edge       "JOBS=3 $(MAKE) edge-cases" \
 	  flow       "$(MAKE) flow-ci"
 
 # The command and the project's own checks both run on the layout, and
