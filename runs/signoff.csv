@@ -4,20 +4,20 @@ kerala_tnr,bench_lane_samples_per_cycle,1
 kerala_tnr,bench_latency_over_line,80
 kerala_tnr,bench_workload_end_ns,569206
 kerala_tnr,bench_workload_start_ns,217213
-kerala_tnr,cell_area_um2,1.56318e+06
+kerala_tnr,cell_area_um2,1.57457e+06
 kerala_tnr,core_area_um2,4.11278e+06
 kerala_tnr,die_area_um2,7.68398e+06
-kerala_tnr,excepted_endpoints,27906
+kerala_tnr,excepted_endpoints,28114
 kerala_tnr,exceptions,15
-kerala_tnr,hold_slack_ns,0.03055
+kerala_tnr,hold_slack_ns,0.029974
 kerala_tnr,max_delays_ns,8
 kerala_tnr,multicycles,3
 kerala_tnr,period_ns,8.333
-kerala_tnr,power_mw,121.266
-kerala_tnr,setup_slack_ns,0.127718
-kerala_tnr,synth_cells,131241
-kerala_tnr,timed_endpoints,110521
-kerala_tnr,wire_length_um,4.8639e+06
+kerala_tnr,power_mw,122.357
+kerala_tnr,setup_slack_ns,0.061738
+kerala_tnr,synth_cells,133483
+kerala_tnr,timed_endpoints,111255
+kerala_tnr,wire_length_um,4.89076e+06
 kerala_tnr_eco,bench_cycles,68308
 kerala_tnr_eco,bench_lane_samples_per_cycle,1
 kerala_tnr_eco,bench_latency_over_line,80

@@ -11,8 +11,8 @@ CHECK_SDC_DIR  ?= constraints
 CHECK_TIMEOUT  ?= 3600
 SIGNOFF_DIR    ?= build/signoff/kerala_tnr
 BOARD_DIR      ?= build/board
-SIGNOFF_RUN    ?= F16
-LAYOUT_RUN     ?= R15
+SIGNOFF_RUN    ?= F17
+LAYOUT_RUN     ?= R16
 CHECK_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -exit -threads 4
 
