@@ -154,6 +154,21 @@ frame before at once, as after a change of ``FIRST_ACTIVE_LINE`` to 0, now
 sends that last line whole with its own frame's settings. The chip is laid
 out again (layout R15, sign-off run F16), so the test floor needs scan
 patterns from its netlist, and the board timing in ``pinout.rst`` and the
-results in ``results.rst`` are R15's. The scan window is narrower again:
-``scan_en`` must settle by 6.13 ns after a test clock edge at the slow corner,
-0.13 ns after the tester's latest drive. ``make handoff`` writes R15's views.
+results in ``results.rst`` were R15's. Its scan window was narrower again:
+``scan_en`` had to settle by 6.13 ns after a test clock edge at the slow
+corner, 0.13 ns after the tester's latest drive.
+
+Release 1.5
+-----------
+
+Release 1.5 keeps the pins, their order, the register map and the die
+outline. A frame's first active line may now follow the last active line of
+the frame before at once on lines of the shortest legal length, with either
+``CHROMA_TAPS`` and any ``afe_clk`` up to ``clk_core``: both lines are sent
+whole, the old line is filtered and written back to its own frame's buffer,
+and no write-back is dropped. The chip is laid out again (layout R16,
+sign-off run F17), so the test floor needs scan patterns from its netlist,
+and the board timing in ``pinout.rst`` and the results in ``results.rst`` are
+R16's. The scan window is wider than release 1.4's: ``scan_en`` must settle
+by 6.37 ns after a test clock edge at the slow corner, 0.37 ns after the
+tester's latest drive. ``make handoff`` writes R16's views.

@@ -920,9 +920,8 @@ less and within 0.50 ns of the earliest register of its group clock, that is,
 0.1 ns inside both limits. A cell is kept where its loads would take the net
 above it over the fanout limit. The AFE registers move earlier in ``func`` by
 the same amount, where their domain had 0.17 ns of skew to spare (R12).
-In R14, whose AFE stage R15 keeps, the stage took out seven cells, six of
-them in lane 1's tree, and in R15 ``clk_shift2`` ends at 3.278 ns with
-0.492 ns of skew and ``clk_afe`` at 2.712 ns with 0.515 ns (F16's
+In R16 the stage took out one cell, and ``clk_shift2`` ends at 3.328 ns with
+0.481 ns of skew and ``clk_afe`` at 2.845 ns with 0.392 ns (F17's
 parasitics).
 
 The SDRAM mux is the other way round. The divided clock, which passes the
@@ -1048,6 +1047,13 @@ d64fedd     After the ECO rounds, the AFE trees lose the balance cells that
             a buffer of its own, ahead of the hold rounds.
 51a508d     Finishing ties don't-touch cells to the rails. Release 1.4's
             layout is R15.
+b5c7130     Release 1.5: active lines take the reference and write buffer
+            halves in turn across frame starts, as they take the comb slots.
+            Every sample carries its frame's parity, and each stage behind the
+            line memory takes the newest core-side set or the one before it
+            by that parity, so the next frame's first line no longer waits
+            for the frame before to drain. The floorplan check holds a
+            placement at 54.2% utilization.
 ==========  ===================================================================
 
 Release 1.2 ECO

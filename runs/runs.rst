@@ -571,3 +571,63 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      - 0 (PDK deck, density)
      - 1.56
      - ``route-10.rst``
+   * - T16
+     - b5c7130
+     - the hand-over runs of ``edge_cases_tb`` at ``CHROMA_TAPS`` 13 and 5 on release 1.4 (d81dd7b) and on b5c7130
+     - fail on 1.4 (new line 0 as ``80 10``, underflow; old last line unfiltered, written to the new frame's buffer), pass on b5c7130; the one-line run passes on both
+     -
+     -
+     -
+     -
+     -
+     - ``route-11.rst``
+   * - B16
+     - 4654fa1
+     - ``.ci/run`` in a clean clone: bench, coverage, mutants, the ``CHROMA_TAPS`` 13 runs and ``make flow-ci``
+     - 7 of 7 passed; 99.07% lines, 98.88% branches with the extra benches
+     -
+     -
+     -
+     -
+     -
+     - ``route-11.rst``
+   * - M16
+     - b5c7130, 4654fa1
+     - ``signoff run --only mutants`` on the RTL, before and after ``handover_odd_set``
+     - 27 of 30; 17 of 20, then 18 of 20
+     -
+     -
+     -
+     -
+     -
+     - ``route-11.rst``
+   * - MP16
+     - b5c7130
+     - ``make mutant-proofs``
+     - 4 of 4 passed
+     -
+     -
+     -
+     -
+     -
+     - ``route-11.rst``
+   * - R16
+     - b5c7130
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone with an empty build folder: synthesis to stream
+     - -0.118 (global route); +0.181 (last ``func`` round, extracted)
+     - -0.16 (global route)
+     - +0.030 (func fast)
+     - 0
+     - 0 (router)
+     - 1.57
+     - ``route-11.rst``
+   * - F17
+     - b5c7130
+     - the ``signoff run --record`` and own checks of that ``make signoff`` on R16
+     - +0.062 (func and bist); shift +0.370
+     - 0
+     - +0.030 (fast)
+     -
+     - 0 (PDK deck, density)
+     - 1.57
+     - ``route-11.rst``
