@@ -169,3 +169,15 @@ the pending line's registers, a path the release did not change. The flow's
 own extraction read +0.181 ns on it after the slow round and sign-off's reads
 +0.062 ns. ``clk_core``'s skew is 0.533 ns, inside the 0.6 ns limit but over
 the 0.50 ns aim.
+
+F17r: release bars
+------------------
+
+``signoff run signoff/kerala_tnr.toml --release`` on R16 in the same clone at
+07f4e0b, alone on the machine after ``make handoff``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1562 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS kerala_tnr: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -631,3 +631,13 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      - 0 (PDK deck, density)
      - 1.57
      - ``route-11.rst``
+   * - F17r
+     - 07f4e0b
+     - ``signoff run --release`` on R16, alone
+     - SIGNOFF PASS, 30 checks
+     -
+     -
+     -
+     - 0 (PDK deck, density)
+     -
+     - ``route-11.rst``

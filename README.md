@@ -9,17 +9,18 @@ sends 8-bit BT.656-style 4:2:2 to the recorder. The previous frame of both
 channels sits in an external 16-bit SDR SDRAM at 4 bits per pixel. The core runs
 at 120 MHz with ten single-port SRAMs inside a 100-pad ring.
 
-![Routed chip of release 1.4, run R15: standard cells in green, the four SRAM strips, the supply grid and the clock spine and distribution in red inside the 100-pad ring](doc/images/kerala_tnr_routed.png)
+![Routed chip of release 1.5, run R16: standard cells in green, the four SRAM strips, the supply grid and the clock spine and distribution in red inside the 100-pad ring](doc/images/kerala_tnr_routed.png)
 
-The picture was written by `scripts/layout_picture.py` (`make picture-final`
-at d81dd7b) from the final database of R15, the release 1.4 layout. The clock
-trees and the placement density of the same layout are in `runs/r15_clock.png`
-and `runs/r15_density.png`.
+The picture was written by `scripts/layout_picture.py` (the commands of
+`make picture-final`, at b5c7130) from the final database of R16, the release
+1.5 layout. The clock trees and the placement density of the same layout are
+in `runs/r16_clock.png` and `runs/r16_density.png`.
 
 The RTL in `rtl/` was frozen at commit 369938d (specification, section RTL
 freeze). Release 1.3 holds the sync-lost change of release 1.2 and four
-repairs, and release 1.4 repairs the hand-over from one frame to the next.
-Each of them is laid out again from synthesis.
+repairs, release 1.4 repairs the hand-over from one frame to the next, and
+release 1.5 makes that hand-over hold on the shortest legal lines. Each of
+them is laid out again from synthesis.
 
 ## Releases
 
@@ -28,8 +29,9 @@ is 306ae6d, which carries its records; its layout was built from 7180c8c, and
 the commits between change no design input. Release 1.1 is 6c5f591, whose
 `make signoff` built R8. Release 1.2 is f801b1b, whose `make signoff` builds
 R8 and then the ECO E1 with the scripts in `eco/`. Release 1.3 is d64fedd,
-whose `make signoff` builds R13 from `rtl/`, and release 1.4 is d81dd7b,
-whose `make signoff` builds R15. A release's design is rebuilt by
+whose `make signoff` builds R13 from `rtl/`, release 1.4 is d81dd7b,
+whose `make signoff` builds R15, and release 1.5 is 07f4e0b, whose `make
+signoff` builds R16. A release's design is rebuilt by
 checking out its commit and running `make signoff`. The ECO scripts of
 release 1.2 stay in `eco/`, outside `make` and CI, and run at f801b1b.
 
@@ -40,6 +42,7 @@ release 1.2 stay in `eco/`, outside `make` and CI, and run at f801b1b.
 | 1.2 | f801b1b | E1, F10, F10r (`runs/eco-1.rst`) | signed off: SIGNOFF PASS (F10), own checks 10 of 10 passed; release bars SIGNOFF PASS (F10r) | sticky sync-lost bits `STATUS[15:14]`, as a functional ECO on the release 1.1 database |
 | 1.3 | d64fedd | R13, F13, F13r (`runs/route-8.rst`, `runs/route-9.rst`) | signed off: SIGNOFF PASS (F13), own checks 10 of 10 passed; release bars SIGNOFF PASS (F13r) | last lines of a frame kept across the frame start, shadow load at the frame start entry, free-running line length, SPI frames cut by `rst_n` ignored, qualified entry for the returned parameter set; laid out again from `rtl/`, with clock gate copies at the tree stage, an AFE clock stage and last timing rounds after the ECO rounds |
 | 1.4 | d81dd7b | R14, R15, F16 (`runs/route-10.rst`) | signed off: SIGNOFF PASS (F16), own checks 10 of 10 passed; release bars not run | comb slots in turn across frame starts and the line parameters loaded after the old frame drains (a change of `FIRST_ACTIVE_LINE` to 0), the valid-bit rule after a clear written down; laid out again from `rtl/`, with port hold, shift setup and the divider's clock buffer in the last rounds |
+| 1.5 | 07f4e0b | R16, F17, F17r (`runs/route-11.rst`) | signed off: SIGNOFF PASS (F17), own checks 10 of 10 passed, by one `make signoff` in a clean checkout; release bars SIGNOFF PASS (F17r) | buffer halves in turn across frame starts, and every stage behind the line memory takes its frame's set by the parity each sample carries, so the hand-over holds at `H = 2A + 8`; hand-over runs at `CHROMA_TAPS` 13 in `make test`; laid out again from `rtl/` |
 
 Release 1.1 changes these against 1.0:
 
@@ -166,9 +169,8 @@ R15):
   follows the last one at once, as after a change of `FIRST_ACTIVE_LINE` to 0,
   no longer writes into the slots of the lines that the reader still needs.
 - Behind the line memory the next frame's core-side set and `ACTIVE_START`
-  are loaded once no line of the frame before is held in the comb and no
-  sample of it is in flight, and the new frame's first line starts 27 cycles
-  later at the earliest, while the demodulator's start phase settles.
+  waited until the frame before had left the pipeline. Release 1.5 replaces
+  that wait, which emptied the output FIFO on the shortest lines.
 - `tb/edge_cases_tb.sv` holds three more runs (`first_line_change` on both
   lanes with the last line in slot 1 and 0, and `first_line_set` with new
   `ACTIVE_START`, `HUE`, `LUMA_GAIN` and `NCO_INCREMENT`), each of which fails
@@ -199,61 +201,105 @@ finishing and the stream. Its slow `func` last round was kept by date from a
 try at d7fe15c whose `func` path is the same (`runs/route-10.rst`). F14, the
 sign-off of R14, failed on shift setup (-0.250 ns) and one clock-pin slew at
 the typical corner (160 ps), and F15 on a supply pin of the divider's new
-buffer, and was stopped.
+buffer, and was stopped. The commits after d81dd7b and before release 1.5's
+change documents and run records.
+
+Release 1.5 changes these against 1.4 (specification, section Revisions since
+RTL freeze), and its layout is built again from synthesis (R16):
+
+- Active lines take the reference and write buffer halves in turn across
+  frame starts, as they take the comb slots. A frame whose first active line
+  follows an even last line at once no longer takes that line's half before
+  the line is processed, so the line keeps its reference, is written back to
+  its own frame's buffer and is not dropped.
+- Every sample carries its frame's parity from the line reader to the
+  temporal filter, and each stage behind the line memory takes the shadow or
+  the set of the frame before (`line_params`) by that parity, with the
+  demodulator's start phase kept the same way. The new frame's first line no
+  longer waits for the frame before to drain, so the output FIFO keeps its
+  fill across the hand-over at `H = 2A + 8`, with `CHROMA_TAPS` 5 or 13 and
+  any `afe_clk` up to `clk_core`.
+- `tb/edge_cases_tb.sv` holds the runs `handover_even`, `handover_even_set`
+  and `handover_odd` at `H = 2A + 8`, which fail on release 1.4, and
+  `handover_odd_set`, which also gives the changed lane a new filter set.
+  `make edge-cases` (`scripts/edge_cases.sh`) builds the bench with
+  `CHROMA_TAPS` 13 and runs them there, and `make test` includes it
+  (`runs/route-11.rst`).
+- The floorplan check holds a placement at 54.2% (R16 places at 54.1%).
+
+**Release 1.5 is signed off.** `make signoff SIGNOFF_FLAGS=--record` in a
+clean clone of b5c7130 with an empty build folder, at 12 threads, built R16
+from synthesis, passed `make flow-ci`, gave SIGNOFF PASS (F17, 29 checks
+passed, DRC with the extra rules in 4343 s and LVS in 1533 s) and passed all
+ten own checks. `signoff/pending` is empty and `runs/signoff.csv` holds F17's
+figures. The commits from b5c7130 to 07f4e0b add the tests, `make test`'s
+hand-over step, the mutant patch's line numbers, the pictures and the record,
+and change no design, constraint or flow input. `make handoff` wrote R16's
+views, and `signoff run --release` on R16 at 07f4e0b, alone (F17r), gave
+SIGNOFF PASS with 30 checks passed, the record check among them.
 
 Not met: the requirements' 52% utilization after SRAM halos at placement. The
 52% rule sized the locked outline for the frozen netlist. Release 1.3's
-registers took the same outline to 53.4% (R10), and release 1.4's frame
-hand-over to 53.7% (R14). The floorplan check holds a placement at 53.8%
-(specification, section RTL freeze).
+registers took the same outline to 53.4% (R10), release 1.4's frame hand-over
+to 53.7% (R14), and release 1.5's second set at each stage to 54.1% (R16).
+The floorplan check holds a placement at 54.2% (specification, section RTL
+freeze).
 
-Known weaknesses: the eleven runs of `edge_cases_tb` are an extra bench, which
-the coverage and mutants checks run but the bench and gate-simulation checks
-and the release bars do not, since the main bench already has the twelve runs
-that the signoff command allows. Three surviving mutants have no proof and no
+Known weaknesses: the runs of `edge_cases_tb`, the hand-over runs among them,
+are an extra bench. The coverage and mutants checks run them at `CHROMA_TAPS`
+5 and `make edge-cases` at 13, but the bench and gate-simulation checks and
+the release bars do not, since the main bench already has the twelve runs
+that the signoff command allows. The hand-over run with one active line a
+frame passes on release 1.4 too, so no run shows the write-back cancelled at
+such a hand-over. At 74.25 MHz with both lanes, release 1.4 failed only 2 of
+the 16 changes of `handover_even`, since the miss depends on the phase of the
+two clocks. Of the new set selects, only the filter's chroma table was shown
+to need its run (`handover_odd_set`, against a mutant that M16 drew); the
+other fields were not each tried. Two surviving mutants have no proof and no
 stronger test: `in_burst` kept through a soft reset (`burst_phase`), whose
-proof was stopped undecided, `diff_slot` without reset, which was proved only
-on a copy of the comb's stages (`runs/route-9.rst`), and lane 1's `limit_c`
-without reset (`video_lane`), which M12 replaced as proved equivalent and
-whose proof in M14 ended undecided (`runs/route-10.rst`). The thinnest margins
-are the tester's `scan_en` window, 0.128 ns at its late end (F16), hold at the fast
-corner, +0.031 ns (F16), and `clk_afe`'s skew, 0.515 ns against 0.6 ns (own).
+proof was stopped undecided, and `diff_slot` without reset, which was proved
+only on a copy of the comb's stages (`runs/route-9.rst`). The thinnest margins
+are hold at the fast corner, +0.030 ns (F17), setup in `func`, +0.062 ns from
+lane 0's frame-lock synchronizer into the line reader (F17), and `clk_core`'s
+skew, 0.533 ns against 0.6 ns (own).
 
 ## Targets and results
 
-Every figure comes from the run named beside it (`runs/runs.rst`). R15 is the
-release 1.4 layout and F16 the signoff command's run on it (`signoff run
---record` after `make flow-ci`, at d81dd7b). "own" marks the project's
-scripts (`make own-checks`, run beside F16) on R15 with F16's parasitics.
+Every figure comes from the run named beside it (`runs/runs.rst`). R16 is the
+release 1.5 layout and F17 the signoff command's run on it, both from one
+`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of b5c7130. "own"
+marks the project's scripts (`make own-checks`, run by the same `make
+signoff` after F17) on R16 with F17's parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist`, slow corner | 8.333 ns, 0.25 ns uncertainty | +0.216 ns (`sdram_dq[0]` into the PHY), TNS 0 | F16 |
-| Setup, `shift`, slow corner | 10 ns test clock, 40 ns groups | +0.128 ns (`scan_en` into a clock gate's test enable), TNS 0 | F16 |
-| Hold, every mode, slow and fast corners | 50 ps uncertainty | +0.031 ns (fast, `func` and `bist`, a BIST address pin of lane 1's reference buffer), +0.038 ns (fast, `shift`), +0.108 ns (slow) | F16 |
-| SDRAM read capture, slow corner | 8.3 ns input delay | met; the layout needs the data 8.52 ns after `sdram_clk` | F16, own |
-| Insertion delay from the pad, slow corner | 3.5 ns in every mode (aim 3.35 ns) | 3.231 ns (`clk_core`), 3.284 ns (`clk_shift1`), 3.278 ns (`clk_shift2`), 2.712 ns (`clk_afe`), 3.251 ns (`clk_sdram`); 2.076 ns typical | own |
-| Skew per domain, slow corner | 0.6 ns in every mode (aim 0.50 ns) | 0.469 ns (`clk_core`), 0.492 ns (`clk_shift2`), 0.515 ns (`clk_afe`), 0.249 ns (`clk_sdram`); 0.318 ns typical | own |
-| Port-register skew, clock-pin slew | sign-off's limits | every item passes, port skew 0.383 ns | F16 |
-| Slew, capacitance, fanout, board loads | Liberty, SDC, fanout 8 | every item passes, 9.5 pF on `sdram_dq` | F16 |
-| Hold buffers | 8% of cell area | 1.32% (1265 cells) | own |
-| Static IR, workload x1.25 | 24 mV per rail (2%) | 6.79 mV VDD, 5.88 mV VSS | F16 |
-| Static IR, shift power x1.25 | 24 mV per rail | 6.37 mV VDD, 4.80 mV VSS | own |
-| Workload power | no limit; drives the IR check | 121.3 mW | F16 |
+| Setup, `func` and `bist`, slow corner | 8.333 ns, 0.25 ns uncertainty | +0.062 ns (lane 0's frame-lock synchronizer into the line reader), TNS 0 | F17 |
+| Setup, `shift`, slow corner | 10 ns test clock, 40 ns groups | +0.370 ns (`scan_en` into a clock gate's test enable), TNS 0 | F17 |
+| Hold, every mode, slow and fast corners | 50 ps uncertainty | +0.030 ns (fast, every mode, a data pin of lane 1's write buffer), +0.091 ns (slow) | F17 |
+| SDRAM read capture, slow corner | 8.3 ns input delay | met; the layout needs the data 8.62 ns after `sdram_clk` | F17, own |
+| Insertion delay from the pad, slow corner | 3.5 ns in every mode (aim 3.35 ns) | 3.289 ns (`clk_core`), 3.289 ns (`clk_shift1`), 3.328 ns (`clk_shift2`), 2.845 ns (`clk_afe`), 3.241 ns (`clk_sdram`); 2.092 ns typical | own |
+| Skew per domain, slow corner | 0.6 ns in every mode (aim 0.50 ns) | 0.533 ns (`clk_core`), 0.481 ns (`clk_shift2`), 0.392 ns (`clk_afe`), 0.203 ns (`clk_sdram`); 0.309 ns typical | own |
+| Port-register skew, clock-pin slew | sign-off's limits | every item passes, port skew 0.247 ns | F17 |
+| Slew, capacitance, fanout, board loads | Liberty, SDC, fanout 8 | every item passes, 9.5 pF on `sdram_dq` | F17 |
+| Hold buffers | 8% of cell area | 1.17% (1125 cells) | own |
+| Static IR, workload x1.25 | 24 mV per rail (2%) | 6.74 mV VDD, 6.12 mV VSS | F17 |
+| Static IR, shift power x1.25 | 24 mV per rail | 6.31 mV VDD, 5.17 mV VSS | own |
+| Workload power | no limit; drives the IR check | 122.4 mW | F17 |
 | TM2.bR spacing | 5 um over 50 um | no violation | own |
-| Lane throughput | one sample per core cycle | 1.000 samples per cycle, in a simulation of the logic with `afe_clk` equal to `clk_core` (burst run) | F16 (bench) |
-| Latency over one line | 96 sample clocks | 80 sample clocks over one line | F16 (bench) |
-| Gate simulation, final netlist | every run from random starts | 24 of 24 | F16 |
-| Bench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs, and the 5 runs of `sync_lost_tb` and 11 of `edge_cases_tb`, pass; 96.9% lines and 94.1% branches by the main bench alone, 98.95% and 98.78% with the extra benches; 26 of 30, 18 of 20 | F16, B14, M14 |
-| Surviving mutants | a better test, or a proof | 3 of 6 proved equivalent, 3 open (`runs/route-9.rst`, `runs/route-10.rst`) | MP13, M14 |
-| Scan chains | 16, four per group, within 5% | 814 to 836 flops (2.7%) | own |
+| Lane throughput | one sample per core cycle | 1.000 samples per cycle, in a simulation of the logic with `afe_clk` equal to `clk_core` (burst run) | F17 (bench) |
+| Latency over one line | 96 sample clocks | 80 sample clocks over one line | F17 (bench) |
+| Gate simulation, final netlist | every run from random starts | 24 of 24 | F17 |
+| Bench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs, and the 5 runs of `sync_lost_tb` and 17 of `edge_cases_tb`, pass; 96.9% lines and 94.2% branches by the main bench alone, 99.07% and 98.88% with the extra benches; 27 of 30, 18 of 20 | F17, B16, M16 |
+| Hand-over at `H = 2A + 8`, `CHROMA_TAPS` 13 | every line whole, filtered and written back | 7 runs of `edge_cases_tb` pass | B16 |
+| Surviving mutants | a better test, or a proof | 3 of 5 proved equivalent, 2 open (`runs/route-9.rst`, `runs/route-11.rst`) | MP16, M16 |
+| Scan chains | 16, four per group, within 5% | 817 to 845 flops (3.4%) | own |
 | Shift and BIST on the final netlist | pass | pass, all 16 chains and all ten memories, each memory's injected fault reported | own |
-| Utilization after SRAM halos | 52% at placement | 53.7% at placement, 54.1% routed: not met (see above) | R14, own |
+| Utilization after SRAM halos | 52% at placement | 54.1% at placement, 54.5% routed: not met (see above) | R16, own |
 | Die | 2772 um square, as frozen | 2772 um square, core 2030 um | own |
 | Signal layers | Metal1 to Metal5 | every signal and clock wire | own (floorplan check) |
-| Router violations, antennas | 0 | 0, 0 | R15, F16 |
-| LVS | clean | clean | F16 |
-| DRC and density | clean | clean | F16 |
+| Router violations, antennas | 0 | 0, 0 | R16, F17 |
+| LVS | clean | clean | F17 |
+| DRC and density | clean | clean | F17 |
 
 The DRC line is the kit's deck with its density rules, run by the signoff
 command. The sign-off does not count the kit's own bond pad against I/O cell
@@ -292,9 +338,10 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the lock check, the model's self-tests and case regeneration, the
-signoff bench, coverage and mutant checks and the four-state simulation, and
-the flow through global placement with its timing, the floorplan check and the
-early sign-off run.
+signoff bench, coverage and mutant checks, the four-state simulation, the
+frame hand-over runs of `edge_cases_tb` on a build with `CHROMA_TAPS` 13
+(`make edge-cases`), and the flow through global placement with its timing,
+the floorplan check and the early sign-off run.
 
 Other targets: `make place` (synthesis to placement), `make gds` (through the
 clock tree, the SDRAM output chains, routing, the clock rebalance, the ECO
