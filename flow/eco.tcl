@@ -4,6 +4,7 @@ set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/k
 set mode $::env(MODE)
 read_db $::env(ECO_INPUT)
 source flow/session.tcl
+source flow/macro_diodes.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_mode_constraints $mode
@@ -71,6 +72,9 @@ repair_timing -hold -hold_margin 0.06
 
 # Legalization
 # Unchanged cells are locked, so that only new and resized cells move.
+# Antenna diodes for the nets at the SRAMs that this round made
+macro_diodes
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

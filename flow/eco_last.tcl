@@ -5,6 +5,7 @@ set mode $::env(MODE)
 set corner $::env(CORNERS)
 read_db $::env(ECO_INPUT)
 source flow/session.tcl
+source flow/macro_diodes.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_mode_constraints $mode
@@ -175,6 +176,9 @@ puts [format "ECO last %s %s: setup %.3f ns, hold %.3f ns after, on the extracte
   [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
 
 # Legalization
+# Antenna diodes for the nets at the SRAMs that this round made
+macro_diodes
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -4,6 +4,7 @@
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/kerala_tnr"}]
 read_db $::env(ECO_INPUT)
 source flow/session.tcl
+source flow/macro_diodes.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_mode_constraints func
@@ -129,6 +130,9 @@ puts "ECO ports: $added output delay cells"
 
 # Legalization
 # Unchanged cells are locked, so that only new and resized cells move.
+# Antenna diodes for the nets at the SRAMs that this round made
+macro_diodes
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

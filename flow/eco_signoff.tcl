@@ -6,6 +6,7 @@ set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/k
 read_db $::env(ECO_INPUT)
 set ::env(CORNERS) slow
 source flow/session.tcl
+source flow/macro_diodes.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_mode_constraints shift
@@ -98,6 +99,9 @@ puts "ECO sign-off: [llength $sram_pins] SRAM inputs and $buffered nets buffered
 repair_timing -setup -setup_margin 0.1
 
 # Legalization and rerouting, as in the timing rounds
+# Antenna diodes for the nets at the SRAMs that this round made
+macro_diodes
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -5,6 +5,7 @@ set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/k
 read_db $::env(ECO_INPUT)
 set ::env(CORNERS) slow
 source flow/session.tcl
+source flow/macro_diodes.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_mode_constraints func
@@ -100,6 +101,9 @@ foreach net $weak_nets {
 puts "ECO slew: [llength $sram_pins] SRAM inputs and $buffered nets buffered"
 
 # Legalization and rerouting, as in the timing rounds
+# Antenna diodes for the nets at the SRAMs that this round made
+macro_diodes
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

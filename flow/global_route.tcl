@@ -3,6 +3,7 @@
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/kerala_tnr"}]
 read_db $build/4_1_ports.odb
 source flow/session.tcl
+source flow/macro_diodes.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_mode_constraints func
@@ -32,6 +33,9 @@ exclude_forwarded_ports
 repair_design
 repair_timing -setup -setup_margin 0.0 -max_passes 200
 repair_timing -hold -hold_margin 0.03
+
+# Antenna diodes at the SRAMs' inputs and at the gates that their outputs drive
+macro_diodes
 detailed_placement
 
 # The whole design is routed again, because the incremental route after the

@@ -201,30 +201,74 @@ foreach a $srams {
 
 # Keep-outs
 # No cell in a spine gap, within 40 um of an SRAM's pin edge or 10 um of its
-# other edges.
+# other edges. The one exception is the 35 um (the 8 rows) next to a pin edge,
+# where flow/macro_diodes.tcl puts an antenna diode beside each pin: it may
+# hold antenna diodes on nets of that SRAM's pins, and filler cells.
 set keepouts {}
 foreach gap $gaps y [dict keys $strips] {
   set height [[[lindex [dict get $strips $y] 0] getMaster] getHeight]
-  lappend keepouts [list [lindex $gap 0] $y [lindex $gap 1] [expr {$y + $height}] "spine gap"]
+  lappend keepouts [list [lindex $gap 0] $y [lindex $gap 1] [expr {$y + $height}] "spine gap" "" 0]
 }
 set pin_halo [expr {round(40 * $dbu)}]
 set back_halo [expr {round(10 * $dbu)}]
+set diode_band [expr {round(35 * $dbu)}]
 foreach inst $srams {
   set box [$inst getBBox]
   set pins_up [expr {[$inst getOrient] in {MX R180}}]
   set below [expr {$pins_up ? $back_halo : $pin_halo}]
   set above [expr {$pins_up ? $pin_halo : $back_halo}]
   lappend keepouts [list [expr {[$box xMin] - $back_halo}] [expr {[$box yMin] - $below}] \
-    [expr {[$box xMax] + $back_halo}] [expr {[$box yMax] + $above}] "halo of [$inst getName]"]
+    [expr {[$box xMax] + $back_halo}] [expr {[$box yMax] + $above}] "halo of [$inst getName]" \
+    $inst [expr {$pins_up ? [$box yMax] : [$box yMin]}]]
 }
+
+# A cell that the exception admits
+proc pin_diode {inst sram edge_y} {
+  set master [[$inst getMaster] getName]
+  if {$sram eq "" || $master ne "sg13g2_antennanp" && ![string match sg13g2_fill_* $master]} {
+    return 0
+  }
+  set box [$inst getBBox]
+  if {$master eq "sg13g2_antennanp" && ([$box xMin] < [[$sram getBBox] xMin] - $::back_halo
+      || [$box xMax] > [[$sram getBBox] xMax] + $::back_halo)} {
+    return 0
+  }
+  if {[$box yMin] >= $edge_y} {
+    set distance [expr {[$box yMax] - $edge_y}]
+  } else {
+    set distance [expr {$edge_y - [$box yMin]}]
+  }
+  if {[$box yMin] < $edge_y && [$box yMax] > $edge_y || $distance > $::diode_band} {
+    return 0
+  }
+  if {$master ne "sg13g2_antennanp"} {
+    return 1
+  }
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $sram} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set intruders 0
+set pin_diodes 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore]} continue
   set box [$inst getBBox]
   foreach keepout $keepouts {
-    lassign $keepout x0 y0 x1 y1 label
+    lassign $keepout x0 y0 x1 y1 label sram edge_y
     if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      if {[pin_diode $inst $sram $edge_y]} {
+        incr pin_diodes
+        continue
+      }
       if {$intruders < 10} {
         fail "[$inst getName] lies in the $label"
       }
@@ -233,7 +277,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$intruders == 0} {
-  pass "no cell in a halo or spine gap"
+  pass "no cell in a halo or spine gap, besides $pin_diodes antenna diodes and fillers beside SRAM pins"
 } else {
   fail "$intruders cells in keep-outs"
 }
