@@ -66,6 +66,7 @@ test:
 	  mutants    "$(MAKE) mutants" \
 	  fourstate  "$(MAKE) fourstate" \
 	  edge       "JOBS=3 $(MAKE) edge-cases" \
+	  antenna    "$(MAKE) antenna-case" \
 	  flow       "$(MAKE) flow-ci"
 
 # The command and the project's own checks both run on the layout, and

@@ -16,7 +16,7 @@ LAYOUT_RUN     ?= R16
 CHECK_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -exit -threads 4
 
-.PHONY: own-checks pad-load board-timing results-tables scan-sim bist-sim scan-chains floorplan-final clock-report hold-buffers shift-ir tm2-spacing
+.PHONY: own-checks antenna-gds antenna-case pad-load board-timing results-tables scan-sim bist-sim scan-chains floorplan-final clock-report hold-buffers shift-ir tm2-spacing
 
 own-checks:
 	scripts/run_checks.sh \
@@ -28,6 +28,7 @@ own-checks:
 	  hold-buffers "$(CHECK_MAKE) hold-buffers DB=$(DB)" \
 	  shift-ir     "$(CHECK_MAKE) shift-ir DB=$(DB)" \
 	  tm2-spacing  "$(CHECK_MAKE) tm2-spacing GDS=$(GDS)" \
+	  antenna-gds  "$(CHECK_MAKE) antenna-gds GDS=$(GDS)" \
 	  board-timing "$(CHECK_MAKE) board-timing DB=$(DB)" \
 	  pad-load     "$(CHECK_MAKE) pad-load"
 
@@ -82,6 +83,29 @@ shift-ir:
 tm2-spacing:
 	mkdir -p $(CHECKS_DIR)
 	timeout $(CHECK_TIMEOUT) klayout -b -r scripts/tm2_spacing.drc -rd input=$(GDS) -rd report=$(CHECKS_DIR)/tm2_spacing.lyrdb
+
+# Antenna ratios on the GDS, with the metal and gates inside the SRAMs and each
+# driver or diode counted from the metal that joins it (scripts/antenna_gds.sh).
+# signoff's antenna check reads the routed database, where the macros are
+# abstracts, and the kit's deck counts a driver that only a higher metal joins.
+antenna-gds:
+	scripts/antenna_gds.sh $(GDS) kerala_tnr $(CHECKS_DIR)/antenna
+
+# The antenna check on tests/cases/antenna_case.py's three gates: it must flag
+# the bare gate and the gate whose diode joins at Metal2, and pass the gate whose
+# diode joins at Metal1
+antenna-case:
+	mkdir -p $(CHECKS_DIR)/antenna_case
+	klayout -b -r tests/cases/antenna_case.py -rd out=$(CHECKS_DIR)/antenna_case/case.gds
+	status=0; scripts/antenna_gds.sh $(CHECKS_DIR)/antenna_case/case.gds antenna_case $(CHECKS_DIR)/antenna_case \
+	  > $(CHECKS_DIR)/antenna_case/check.log 2>&1 || status=$$?; \
+	cat $(CHECKS_DIR)/antenna_case/check.log; \
+	[ $$status -eq 1 ] && grep -q "^ANTENNA FAIL$$" $(CHECKS_DIR)/antenna_case/check.log \
+	  && grep -q "^FAIL  gate at (1.0, 0.5) um in antenna_case: 300.0 on Metal1" $(CHECKS_DIR)/antenna_case/check.log \
+	  && grep -q "^FAIL  gate at (41.0, 0.5) um in antenna_case: 300.0 on Metal1" $(CHECKS_DIR)/antenna_case/check.log \
+	  && ! grep -q "(21.0, 0.5)" $(CHECKS_DIR)/antenna_case/check.log \
+	  && echo "ANTENNA CASE PASS: the check flags the two unprotected gates and passes the protected one" \
+	  || { echo "ANTENNA CASE FAIL"; exit 1; }
 
 # Board load of every output pad within its delay tables' range, per mode and
 # corner (tests/faults/pad_load_over.sed makes it fail)
