@@ -740,6 +740,22 @@ leave channels of at least 80 um. The macros block Metal1 to Metal4, and Metal5
 carries the supply straps over them, so a signal crosses a strip only through
 its gap or around its east end.
 
+Each SRAM keeps a halo of 40 um on its pin edge and 10 um on the others, in
+which no cell stands except antenna diodes. An SRAM input drives a gate of
+about 0.2 um\ :sup:`2` behind its Metal2 pin, and the macro's own wire to it
+already takes up to 41% of the antenna ratio of 200. The router often reaches
+such a pin from Metal4 or Metal5, so the wire on the pin's side meets its
+driver only at that layer, and the kit's rule counts a driver or diode only
+from the metal at which it joins the gate. Every SRAM input, the clock
+included, therefore has an ``sg13g2_antennanp`` beside its pin, in the 8 rows
+of the halo next to the pin edge (an exclusive placement region that holds
+only these diodes, with filler cells in its free sites), and every gate that
+an SRAM output drives has one on the nearest free site, at most 10 rows and
+40 um away. ``flow/macro_diodes.tcl`` places them at global route and again in
+each ECO round that makes a new net at an SRAM. The project's own antenna
+check (``make antenna-gds``) measures the ratios on the GDS with the metal and
+gates inside the macros.
+
 RTL freeze
 ----------
 
@@ -1054,6 +1070,10 @@ b5c7130     Release 1.5: active lines take the reference and write buffer
             by that parity, so the next frame's first line no longer waits
             for the frame before to drain. The floorplan check holds a
             placement at 54.2% utilization.
+8556608     Every SRAM input has an antenna diode beside its pin, in the 8
+            rows of the halo next to the pin edge, and every gate that an
+            SRAM output drives has one on the nearest free site
+            (`Floorplan`_). Release 1.6's layout is R17.
 ==========  ===================================================================
 
 Release 1.2 ECO
