@@ -91,12 +91,12 @@ tm2-spacing:
 antenna-gds:
 	scripts/antenna_gds.sh $(GDS) kerala_tnr $(CHECKS_DIR)/antenna
 
-# The antenna check on tests/cases/antenna_case.py's three gates: it must flag
+# The antenna check on tests/faults/antenna_case.py's three gates: it must flag
 # the bare gate and the gate whose diode joins at Metal2, and pass the gate whose
 # diode joins at Metal1
 antenna-case:
 	mkdir -p $(CHECKS_DIR)/antenna_case
-	klayout -b -r tests/cases/antenna_case.py -rd out=$(CHECKS_DIR)/antenna_case/case.gds
+	klayout -b -r tests/faults/antenna_case.py -rd out=$(CHECKS_DIR)/antenna_case/case.gds
 	status=0; scripts/antenna_gds.sh $(CHECKS_DIR)/antenna_case/case.gds antenna_case $(CHECKS_DIR)/antenna_case \
 	  > $(CHECKS_DIR)/antenna_case/check.log 2>&1 || status=$$?; \
 	cat $(CHECKS_DIR)/antenna_case/check.log; \

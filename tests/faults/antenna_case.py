@@ -1,7 +1,7 @@
 """Write a small layout with three gates for the strict antenna check.
 
-Usage: klayout -b -r tests/cases/antenna_case.py -rd out=OUT.gds
-   or: python3 tests/cases/antenna_case.py OUT.gds (with the klayout module)
+Usage: klayout -b -r tests/faults/antenna_case.py -rd out=OUT.gds
+   or: python3 tests/faults/antenna_case.py OUT.gds (with the klayout module)
 
 Each gate is 0.2 um x 1.0 um of GatPoly over Activ (0.2 um2), with a contact on
 its poly and a Metal1 strip of 0.3 um x 200 um (60 um2, a ratio of 300 at
