@@ -641,3 +641,53 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      - 0 (PDK deck, density)
      -
      - ``route-11.rst``
+   * - R17
+     - ee430c0
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone; stages to the port stage built at 4fe746b with the same inputs: synthesis to stream, with antenna diodes at the SRAMs
+     - -0.121 (global route); +0.125 (last ``func`` round, extracted)
+     - -0.17 (global route)
+     - +0.032 (func fast)
+     - 0
+     - 0 (router)
+     -
+     - ``route-12.rst``
+   * - A17
+     - ee430c0
+     - ``scripts/antenna_gds.sh`` on R17's routed stage, streamed
+     - 0 gates at or over 200
+     -
+     -
+     -
+     -
+     -
+     - ``route-12.rst``
+   * - A17n
+     - ee430c0
+     - the same on a copy of R17's routed stage without its 2356 diodes
+     - 122 gates at or over 200, 112 over 220
+     -
+     -
+     -
+     -
+     -
+     - ``route-12.rst``
+   * - F18
+     - ee430c0
+     - the ``signoff run --record`` and own checks of that ``make signoff`` on R17
+     - -0.015 (func and bist, BIST data into lane 0's comb memory)
+     - -0.103
+     -
+     -
+     - 1873 NW.d and 1189 more (PDK deck) at the S2 and N2 pin edges
+     -
+     - ``route-12.rst``
+   * - A17f
+     - ee430c0
+     - ``make antenna-gds`` on R17's final GDS (own check of F18)
+     - 2 gates from 200 to 220 (202.3), none over
+     -
+     -
+     -
+     -
+     -
+     - ``route-12.rst``

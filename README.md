@@ -263,6 +263,24 @@ are hold at the fast corner, +0.030 ns (F17), setup in `func`, +0.062 ns from
 lane 0's frame-lock synchronizer into the line reader (F17), and `clk_core`'s
 skew, 0.533 ns against 0.6 ns (own).
 
+**Since release 1.5 (not released).** Release 1.5's GDS breaks the antenna
+ratio of 200 on SRAM inputs when the metal and gates inside the SRAMs are
+counted, which the signoff command's antenna check (`check_antennas` on the
+database, where an SRAM is its LEF abstract) does not see. The flow now puts
+an antenna diode beside every SRAM input and at every gate that an SRAM output
+drives (`flow/macro_diodes.tcl`, specification, section Floorplan), and the
+own check `make antenna-gds` counts the ratios on the GDS, each driver or
+diode from the metal that joins it (`make antenna-case` shows it failing on a
+bad input, in `make test`). It stands in where the signoff command's antenna
+check cannot see inside a macro. On the same routed wires, R17 with the diodes
+has no gate at or over 200 and a copy without them has 122 (A17, A17n). The
+layout R17 of this flow is not signed off: F18 failed DRC at the pin edges of
+the S2 and N2 memories, where the diodes in the band's first row meet the
+macro's edge, and setup by 0.015 ns on lane 0's BIST data inputs; the
+floorplan check failed on diodes that later rounds left on nets split from
+their SRAM pin (`runs/route-12.rst`). Release 1.5 (07f4e0b) stays the
+released design, and its layout has the antenna faults above.
+
 ## Targets and results
 
 Every figure comes from the run named beside it (`runs/runs.rst`). R16 is the
@@ -298,6 +316,7 @@ signoff` after F17) on R16 with F17's parasitics.
 | Die | 2772 um square, as frozen | 2772 um square, core 2030 um | own |
 | Signal layers | Metal1 to Metal5 | every signal and clock wire | own (floorplan check) |
 | Router violations, antennas | 0 | 0, 0 | R16, F17 |
+| Antenna ratio on the GDS, macros counted | 200 (220 may stand under this count) | not measured on R16; after the change (not released): R17 final GDS 202.3 at most, none over 220 | A17f |
 | LVS | clean | clean | F17 |
 | DRC and density | clean | clean | F17 |
 
