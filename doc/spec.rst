@@ -1073,7 +1073,7 @@ b5c7130     Release 1.5: active lines take the reference and write buffer
 8556608     Every SRAM input has an antenna diode beside its pin, in the 8
             rows of the halo next to the pin edge, and every gate that an
             SRAM output drives has one on the nearest free site
-            (`Floorplan`_). Release 1.6's layout is R17.
+            (`Floorplan`_). Its layout R17 is not signed off.
 ==========  ===================================================================
 
 Release 1.2 ECO
