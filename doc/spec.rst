@@ -747,12 +747,18 @@ already takes up to 41% of the antenna ratio of 200. The router often reaches
 such a pin from Metal4 or Metal5, so the wire on the pin's side meets its
 driver only at that layer, and the kit's rule counts a driver or diode only
 from the metal at which it joins the gate. Every SRAM input, the clock
-included, therefore has an ``sg13g2_antennanp`` beside its pin, in the 8 rows
-of the halo next to the pin edge (an exclusive placement region that holds
-only these diodes, with filler cells in its free sites), and every gate that
-an SRAM output drives has one on the nearest free site, at most 10 rows and
-40 um away. ``flow/macro_diodes.tcl`` places them at global route and again in
-each ECO round that makes a new net at an SRAM. The project's own antenna
+included, therefore has an ``sg13g2_antennanp`` beside its pin, in a band of 8 rows
+of the halo that begins one row away from the pin edge (an exclusive placement
+region that holds only these diodes, with filler cells in its free sites; the
+row between the band and the macro stays empty, since cells there put their
+well and implant edges within the rule distances of the macro's edge), and
+every gate that an SRAM output drives has one on the nearest free site, at
+most 10 rows and 40 um away. ``flow/macro_diodes.tcl`` places them at global
+route and again in each ECO round that makes a new net at an SRAM. A diode is
+not a logic load, and sign-off sets antenna diodes aside from the fanout
+limit; the ECO rounds therefore take these diodes off their nets while they
+repair, so that the fanout repair does not put buffers in series on the nets
+that carry them, and then put each back on the net that reaches its pin. The project's own antenna
 check (``make antenna-gds``) measures the ratios on the GDS with the metal and
 gates inside the macros.
 

@@ -6,6 +6,8 @@ set corner $::env(CORNERS)
 read_db $::env(ECO_INPUT)
 source flow/session.tcl
 source flow/macro_diodes.tcl
+# The antenna diodes stay off their nets through the repairs.
+macro_diodes_detach
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_mode_constraints $mode
@@ -176,7 +178,9 @@ puts [format "ECO last %s %s: setup %.3f ns, hold %.3f ns after, on the extracte
   [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
 
 # Legalization
-# Antenna diodes for the nets at the SRAMs that this round made
+# Antenna diodes back on the nets at their pins, and new ones for the nets at
+# the SRAMs that this round made
+macro_diodes_attach
 macro_diodes
 
 set locked {}

@@ -5,6 +5,8 @@ set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/k
 read_db $::env(ECO_INPUT)
 source flow/session.tcl
 source flow/macro_diodes.tcl
+# The antenna diodes stay off their nets through the repairs.
+macro_diodes_detach
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_mode_constraints func
@@ -130,7 +132,9 @@ puts "ECO ports: $added output delay cells"
 
 # Legalization
 # Unchanged cells are locked, so that only new and resized cells move.
-# Antenna diodes for the nets at the SRAMs that this round made
+# Antenna diodes back on the nets at their pins, and new ones for the nets at
+# the SRAMs that this round made
+macro_diodes_attach
 macro_diodes
 
 set locked {}

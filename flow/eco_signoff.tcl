@@ -7,6 +7,8 @@ read_db $::env(ECO_INPUT)
 set ::env(CORNERS) slow
 source flow/session.tcl
 source flow/macro_diodes.tcl
+# The antenna diodes stay off their nets through the repairs.
+macro_diodes_detach
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_mode_constraints shift
@@ -99,7 +101,9 @@ puts "ECO sign-off: [llength $sram_pins] SRAM inputs and $buffered nets buffered
 repair_timing -setup -setup_margin 0.1
 
 # Legalization and rerouting, as in the timing rounds
-# Antenna diodes for the nets at the SRAMs that this round made
+# Antenna diodes back on the nets at their pins, and new ones for the nets at
+# the SRAMs that this round made
+macro_diodes_attach
 macro_diodes
 
 set locked {}

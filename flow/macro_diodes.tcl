@@ -12,18 +12,18 @@
 # the macro's driver only at Metal2 or above.
 #
 # macro_diodes therefore gives
-# - each SRAM input (clock included) an sg13g2_antennanp in the row next to the
-#   pin edge, as near the pin as a free site allows (at most 8 rows and 20 um
-#   to the side), placed FIRM inside the halo, where no other cell may sit;
+# - each SRAM input (clock included) an sg13g2_antennanp in the band of rows
+#   beside the pin edge, as near the pin as a free site allows (within the
+#   band's 8 rows and 20 um to the side), placed FIRM inside the halo, where no other cell may sit;
 #   pins of one net within 5 um of each other share one;
 # - each gate driven by an SRAM output an sg13g2_antennanp on the free site
 #   nearest its cell (at most 10 rows and 40 um away), FIRM, so that the
 #   legalization of other cells cannot push it away. The read-data
-#   registers crowd the halo's edge, so some diodes land up to 20 um away.
+#   registers crowd the halo's edge, so some diodes land tens of um away.
 #
 # The halos are hard placement blockages, which the detailed placer reads as
-# rows without sites. The first call therefore takes the 8 rows next to each pin
-# edge out of the halo's blockage and makes them an exclusive region,
+# rows without sites. The first call therefore takes a band of 8 rows beside each
+# pin edge out of the halo's blockage and makes them an exclusive region,
 # pin_diodes, whose group holds these diodes only: no other cell can be
 # legalized into it, and the rest of the halo stays blocked. Filler cells fill
 # its free sites, as they fill every row.
@@ -33,6 +33,21 @@
 # puts on an SRAM input makes a new net at the pin, and one that it puts after
 # an SRAM output is a new gate driven by the macro. The diodes are named
 # ANTENNA_macro_<n>.
+#
+# The first row clear of the pin edge stays in the halo's blockage, empty: cells
+# on it would put their well and implant edges within the rule distances of the
+# macro's own edge layers (NW.b1, NW.d, pSD.c, pSD.d, pSD.f, pSD.g). The band
+# is the 8 rows after it.
+#
+# Liberty counts a diode's pin as a load, so the repairs would take a net with
+# diodes over the fanout limit of 8 and split it with a buffer in series, one
+# stage more on each path through it in every round, while sign-off sets
+# antenna diodes aside from fanout. A round that repairs therefore takes these
+# diodes off their nets before it reads parasitics (macro_diodes_detach) and,
+# after its repairs, puts each back on the net that then reaches the pin that it
+# serves (macro_diodes_attach): the SRAM input beside it, or the gate that it
+# was placed for. A diode whose pin is gone is deleted, and macro_diodes then
+# adds what is missing.
 
 proc macro_diode_name {block} {
   while {1} {
@@ -72,18 +87,28 @@ proc macro_diode_near {net x y reach_x reach_y} {
   return 0
 }
 
-# The rows next to a macro's pin edge, nearest first
+# The rows of the band beside a macro's pin edge, nearest first: count rows
+# after the first row clear of the macro, which stays empty
 proc macro_band_rows {rows row_height box pins_up count} {
   set found {}
+  set skipped 0
   if {$pins_up} {
     foreach y [lsort -integer [dict keys $rows]] {
       if {$y >= [$box yMax] && [llength $found] < $count} {
+        if {!$skipped} {
+          set skipped 1
+          continue
+        }
         lappend found $y
       }
     }
   } else {
     foreach y [lsort -integer -decreasing [dict keys $rows]] {
       if {$y + $row_height <= [$box yMin] && [llength $found] < $count} {
+        if {!$skipped} {
+          set skipped 1
+          continue
+        }
         lappend found $y
       }
     }
@@ -170,23 +195,18 @@ proc macro_band_region {block region sram near_y far_y row_height pins_up} {
   set bb [$halo getBBox]
   lassign [list [$bb xMin] [$bb yMin] [$bb xMax] [$bb yMax]] x0 y0 x1 y1
   if {$pins_up} {
-    set band_y0 [$box yMax]
+    set band_y0 $near_y
     set band_y1 [expr {$far_y + $row_height}]
   } else {
     set band_y0 $far_y
-    set band_y1 [$box yMin]
+    set band_y1 [expr {$near_y + $row_height}]
   }
   if {$band_y0 < $y0 || $band_y1 > $y1} {
     error "macro_diodes: the band beside [$sram getName] leaves its halo"
   }
   odb::dbBlockage_destroy $halo
-  if {$pins_up} {
-    odb::dbBlockage_create $block $x0 $y0 $x1 $band_y0
-    odb::dbBlockage_create $block $x0 $band_y1 $x1 $y1
-  } else {
-    odb::dbBlockage_create $block $x0 $band_y1 $x1 $y1
-    odb::dbBlockage_create $block $x0 $y0 $x1 $band_y0
-  }
+  odb::dbBlockage_create $block $x0 $y0 $x1 $band_y0
+  odb::dbBlockage_create $block $x0 $band_y1 $x1 $y1
   odb::dbBox_create $region $x0 $band_y0 $x1 $band_y1
 }
 
@@ -290,7 +310,7 @@ proc macro_diodes {} {
         set pin_box [$iterm getBBox]
         set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
         # Pins of one net share a diode only within 5 um along the edge.
-        if {[macro_diode_near $net $pin_x $edge_y [expr {round(5 * $dbu)}] [expr {($rows_deep + 1) * $row_height}]]} continue
+        if {[macro_diode_near $net $pin_x $edge_y [expr {round(5 * $dbu)}] [expr {($rows_deep + 2) * $row_height}]]} continue
 
         # Nearest free site, rows nearer the pin first at equal distance
         set best ""
@@ -369,4 +389,121 @@ proc macro_diodes {} {
   }
   puts [format "macro_diodes: %d diodes at SRAM inputs, %d at gates driven by SRAM outputs (the farthest %.1f um from its gate)" \
     $added_inputs $added_loads $farthest]
+}
+
+# Disconnect an iterm, even from a net that the session holds as don't-touch
+proc macro_diode_disconnect {iterm} {
+  set net [$iterm getNet]
+  set held [$net isDoNotTouch]
+  if {$held} {
+    $net setDoNotTouch 0
+  }
+  $iterm disconnect
+  if {$held} {
+    $net setDoNotTouch 1
+  }
+}
+
+# The diodes off their nets, each with the pin that it serves: the nearest SRAM
+# input on its net for a diode of the band, the nearest other gate on its net
+# for the rest. A round calls this before it reads parasitics, so that the
+# extraction's nets keep their wires and the diodes are no loads in the repairs.
+proc macro_diodes_detach {} {
+  set block [ord::get_db_block]
+  set ::macro_diode_pins [dict create]
+  set served 0
+  set idle 0
+  foreach inst [$block getInsts] {
+    if {![string match ANTENNA_macro_* [$inst getName]]} continue
+    set a [$inst findITerm A]
+    set net [$a getNet]
+    if {$net eq "NULL"} {
+      error "macro_diodes_detach: [$inst getName] is on no net"
+    }
+    set in_band [expr {[$inst getGroup] ne "NULL"}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $inst || ![$iterm isInputSignal]} continue
+      set master [$other getMaster]
+      if {$in_band != [$master isBlock] || [$master getName] eq "sg13g2_antennanp"} continue
+      if {$in_band} {
+        set pin_box [$iterm getBBox]
+        set distance [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $x)}]
+      } else {
+        set other_box [$other getBBox]
+        set distance [expr {abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x) + abs([$other_box yMin] - [$box yMin])}]
+      }
+      if {$best eq "" || $distance < $best_distance} {
+        set best $iterm
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      # The diode serves no pin on its net: it is deleted at attach time.
+      dict set ::macro_diode_pins [$inst getName] [list "" "" [$net getName]]
+      incr idle
+    } else {
+      dict set ::macro_diode_pins [$inst getName] [list [[$best getInst] getName] [[$best getMTerm] getName] [$net getName]]
+      incr served
+    }
+    macro_diode_disconnect $a
+  }
+  puts "macro_diodes_detach: $served diodes off their nets, $idle serving no pin"
+}
+
+# Each diode back on the net that now reaches its pin. A diode that moves to
+# another net, or is deleted, takes the wires of the nets concerned with it, so
+# that they are routed again.
+proc macro_diodes_attach {} {
+  set block [ord::get_db_block]
+  if {![info exists ::macro_diode_pins]} {
+    error "macro_diodes_attach: no macro_diodes_detach before it"
+  }
+  set same 0
+  set moved 0
+  set deleted 0
+  dict for {name pin} $::macro_diode_pins {
+    lassign $pin inst_name mterm_name net_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "macro_diodes_attach: diode $name is gone"
+    }
+    set old_net [$block findNet $net_name]
+    set net "NULL"
+    if {$inst_name ne ""} {
+      set target [$block findInst $inst_name]
+      if {$target ne "NULL"} {
+        set iterm [$target findITerm $mterm_name]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {$net ne "NULL" && $net eq $old_net} {
+      macro_diode_connect $inst $net
+      incr same
+      continue
+    }
+    foreach touched [list $old_net $net] {
+      if {$touched eq "NULL"} continue
+      set wire [$touched getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    if {$net eq "NULL"} {
+      odb::dbInst_destroy $inst
+      incr deleted
+    } else {
+      macro_diode_connect $inst $net
+      incr moved
+    }
+  }
+  unset ::macro_diode_pins
+  puts "macro_diodes_attach: $same diodes back on their nets, $moved moved to the net now at their pin, $deleted deleted"
 }

@@ -201,9 +201,11 @@ foreach a $srams {
 
 # Keep-outs
 # No cell in a spine gap, within 40 um of an SRAM's pin edge or 10 um of its
-# other edges. The one exception is the 35 um (the 8 rows) next to a pin edge,
+# other edges. The one exception is the band from one row height (3.78 um) to
+# 36 um from a pin edge (the 8 rows after the first row clear of the macro),
 # where flow/macro_diodes.tcl puts an antenna diode beside each pin: it may
-# hold antenna diodes on nets of that SRAM's pins, and filler cells.
+# hold antenna diodes on nets of that SRAM's pins, and filler cells. The row
+# between the band and the macro stays empty.
 set keepouts {}
 foreach gap $gaps y [dict keys $strips] {
   set height [[[lindex [dict get $strips $y] 0] getMaster] getHeight]
@@ -211,7 +213,8 @@ foreach gap $gaps y [dict keys $strips] {
 }
 set pin_halo [expr {round(40 * $dbu)}]
 set back_halo [expr {round(10 * $dbu)}]
-set diode_band [expr {round(35 * $dbu)}]
+set diode_gap [expr {round(3.78 * $dbu)}]
+set diode_band [expr {round(36 * $dbu)}]
 foreach inst $srams {
   set box [$inst getBBox]
   set pins_up [expr {[$inst getOrient] in {MX R180}}]
@@ -234,11 +237,13 @@ proc pin_diode {inst sram edge_y} {
     return 0
   }
   if {[$box yMin] >= $edge_y} {
+    set near [expr {[$box yMin] - $edge_y}]
     set distance [expr {[$box yMax] - $edge_y}]
   } else {
+    set near [expr {$edge_y - [$box yMax]}]
     set distance [expr {$edge_y - [$box yMin]}]
   }
-  if {[$box yMin] < $edge_y && [$box yMax] > $edge_y || $distance > $::diode_band} {
+  if {[$box yMin] < $edge_y && [$box yMax] > $edge_y || $near < $::diode_gap || $distance > $::diode_band} {
     return 0
   }
   if {$master ne "sg13g2_antennanp"} {
