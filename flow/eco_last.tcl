@@ -217,6 +217,9 @@ global_route -end_incremental -congestion_report_file $build/reports/6_eco_last_
 set report_base $build/reports/6_eco_last_${mode}_${corner}
 if {$changed > 0} {
   detailed_route -output_drc ${report_base}_drc.rpt -verbose 1
+  # repair_antennas may put a diode on a clock net, which the session holds
+  # as don't-touch only for the timing repairs.
+  unset_dont_touch $clock_nets
   for {set round 0} {$round < 3} {incr round} {
     if {[check_antennas -report_file ${report_base}_antennas.txt] == 0} break
     repair_antennas sg13g2_antennanp -iterations 3

@@ -134,6 +134,9 @@ foreach inst [$block getInsts] {
 puts "ECO slew: $changed cells new or moved"
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_slew_congestion.rpt
 detailed_route -output_drc $build/reports/6_eco_slew_drc.rpt -verbose 1
+# repair_antennas may put a diode on a clock net, which the session holds
+# as don't-touch only for the timing repairs.
+unset_dont_touch $clock_nets
 for {set round 0} {$round < 3} {incr round} {
   if {[check_antennas -report_file $build/reports/6_eco_slew_antennas.txt] == 0} break
   repair_antennas sg13g2_antennanp -iterations 3
