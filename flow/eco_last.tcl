@@ -214,8 +214,19 @@ foreach inst [$block getInsts] {
 puts "ECO last $mode $corner: $changed cells new, resized or moved"
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_last_${mode}_${corner}_congestion.rpt
 
+# The global router drops the wire of each net whose diode macro_diodes_attach
+# put back, so the round routes whenever a net has lost its wire, even with no
+# cell changed.
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
+  }
+}
+puts "ECO last $mode $corner: $unwired nets without wires"
+
 set report_base $build/reports/6_eco_last_${mode}_${corner}
-if {$changed > 0} {
+if {$changed > 0 || $unwired > 0} {
   detailed_route -output_drc ${report_base}_drc.rpt -verbose 1
   # repair_antennas may put a diode on a clock net, which the session holds
   # as don't-touch only for the timing repairs.
