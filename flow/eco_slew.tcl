@@ -63,6 +63,11 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
+# The slews above were measured with the antenna diodes on their nets. They stay
+# off through the buffering, so that a buffer takes no diode as a load and each
+# diode follows its SRAM pin onto the new net at it.
+macro_diodes_detach
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -101,7 +106,9 @@ foreach net $weak_nets {
 puts "ECO slew: [llength $sram_pins] SRAM inputs and $buffered nets buffered"
 
 # Legalization and rerouting, as in the timing rounds
-# Antenna diodes for the nets at the SRAMs that this round made
+# Antenna diodes back on the nets at their pins, and new ones for the nets at
+# the SRAMs that this round made
+macro_diodes_attach
 macro_diodes
 
 set locked {}
