@@ -43,11 +43,14 @@
 # diodes over the fanout limit of 8 and split it with a buffer in series, one
 # stage more on each path through it in every round, while sign-off sets
 # antenna diodes aside from fanout. A round that repairs therefore takes these
-# diodes off their nets before it reads parasitics (macro_diodes_detach) and,
-# after its repairs, puts each back on the net that then reaches the pin that it
-# serves (macro_diodes_attach): the SRAM input beside it, or the gate that it
-# was placed for. A diode whose pin is gone is deleted, and macro_diodes then
-# adds what is missing.
+# diodes off their nets before it reads parasitics (macro_diodes_detach; the
+# slew round, after it has measured its slews) and, after its repairs, puts each
+# back on the net that then reaches the pin that it serves
+# (macro_diodes_attach): the SRAM input beside it, or the gate that it was
+# placed for. A diode whose pin is gone is deleted, and macro_diodes then adds
+# what is missing. Putting a diode back marks its net for the incremental global
+# router, which drops the net's wire, so each such round routes these nets
+# again.
 
 proc macro_diode_name {block} {
   while {1} {
@@ -406,8 +409,9 @@ proc macro_diode_disconnect {iterm} {
 
 # The diodes off their nets, each with the pin that it serves: the nearest SRAM
 # input on its net for a diode of the band, the nearest other gate on its net
-# for the rest. A round calls this before it reads parasitics, so that the
-# extraction's nets keep their wires and the diodes are no loads in the repairs.
+# for the rest. A repairing round calls this before it reads parasitics, so
+# that the extraction's nets keep their nodes and the diodes are no loads in
+# the repairs.
 proc macro_diodes_detach {} {
   set block [ord::get_db_block]
   set ::macro_diode_pins [dict create]
