@@ -757,10 +757,10 @@ most 10 rows and 40 um away. ``flow/macro_diodes.tcl`` places them at global
 route and again in each ECO round that makes a new net at an SRAM. A diode is
 not a logic load, and sign-off sets antenna diodes aside from the fanout
 limit; the ECO rounds therefore take these diodes off their nets while they
-repair, so that the fanout repair does not put buffers in series on the nets
-that carry them, and then put each back on the net that reaches its pin. The project's own antenna
-check (``make antenna-gds``) measures the ratios on the GDS with the metal and
-gates inside the macros.
+repair or buffer, so that the fanout repair does not put buffers in series on
+the nets that carry them, and then put each back on the net that reaches its
+pin. The project's own antenna check (``make antenna-gds``) measures the
+ratios on the GDS with the metal and gates inside the macros.
 
 RTL freeze
 ----------
@@ -1080,6 +1080,12 @@ b5c7130     Release 1.5: active lines take the reference and write buffer
             rows of the halo next to the pin edge, and every gate that an
             SRAM output drives has one on the nearest free site
             (`Floorplan`_). Its layout R17 is not signed off.
+8ce5e9f     The band of antenna diodes begins one row away from the SRAM's
+            pin edge, and that row stays empty; the ECO rounds that repair
+            take the diodes off their nets and then put each back on the net
+            that reaches its pin (`Floorplan`_). The last rounds and the slew
+            round follow (681b3c9, d2502ab, 12b3afc). Its layout R18 is not
+            signed off.
 ==========  ===================================================================
 
 Release 1.2 ECO

@@ -691,3 +691,63 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      -
      -
      - ``route-12.rst``
+   * - R18
+     - 8ce5e9f to 12b3afc
+     - clean clone; stages to the port stage R17's; global route to stream, the pin band one row off the SRAM edge and the diodes off their nets in the repairing rounds
+     - -0.910 (global route); +0.103 (last ``func`` round, extracted)
+     - -7.60 (global route)
+     - +0.033 (func fast)
+     - 0
+     - 0 (router)
+     -
+     - ``route-13.rst``
+   * - D18c
+     - 8ce5e9f
+     - the kit's ``sg13g2_maximal.drc`` on four 25 um strips at the pin edges, cut from R18's routed stage (and from R17's final GDS)
+     -
+     -
+     -
+     -
+     - none away from the cut edges (R17: NW.d 1873, pSD.d 302 and more)
+     -
+     - ``route-13.rst``
+   * - D18f
+     - 12b3afc
+     - the same on R18's final GDS
+     -
+     -
+     -
+     -
+     - none away from the cut edges
+     -
+     - ``route-13.rst``
+   * - F19t
+     - 12b3afc
+     - ``signoff run --only timing,placement,macros,grid,routing,antenna`` on R18
+     - -0.106 (func and bist, lane 1's filter step register)
+     - -0.21
+     - +0.013 (fast)
+     -
+     -
+     - 1.589
+     - ``route-13.rst``
+   * - L19
+     - 12b3afc
+     - ``signoff run --only lvs`` on R18
+     -
+     -
+     -
+     -
+     - LVS passed (25 of 25 items, 1979 s)
+     -
+     - ``route-13.rst``
+   * - O18
+     - 12b3afc
+     - own checks on R18 with F19t's parasitics, the antenna count aside
+     -
+     -
+     -
+     -
+     - floorplan check failed (17 cells in keep-outs); the other 9 passed
+     -
+     - ``route-13.rst``

@@ -267,19 +267,21 @@ skew, 0.533 ns against 0.6 ns (own).
 ratio of 200 on SRAM inputs when the metal and gates inside the SRAMs are
 counted, which the signoff command's antenna check (`check_antennas` on the
 database, where an SRAM is its LEF abstract) does not see. The flow now puts
-an antenna diode beside every SRAM input and at every gate that an SRAM output
-drives (`flow/macro_diodes.tcl`, specification, section Floorplan), and the
-own check `make antenna-gds` counts the ratios on the GDS, each driver or
-diode from the metal that joins it (`make antenna-case` shows it failing on a
-bad input, in `make test`). It stands in where the signoff command's antenna
-check cannot see inside a macro. On the same routed wires, R17 with the diodes
-has no gate at or over 200 and a copy without them has 122 (A17, A17n). The
-layout R17 of this flow is not signed off: F18 failed DRC at the pin edges of
-the S2 and N2 memories, where the diodes in the band's first row meet the
-macro's edge, and setup by 0.015 ns on lane 0's BIST data inputs; the
-floorplan check failed on diodes that later rounds left on nets split from
-their SRAM pin (`runs/route-12.rst`). Release 1.5 (07f4e0b) stays the
-released design, and its layout has the antenna faults above.
+an antenna diode beside every SRAM input, in a band of rows that begins one
+row away from the pin edge, and at every gate that an SRAM output drives
+(`flow/macro_diodes.tcl`, specification, section Floorplan); the ECO rounds
+take these diodes off their nets while they repair and then put each back on
+the net that reaches its pin. The own check `make antenna-gds` counts the
+ratios on the GDS, each driver or diode from the metal that joins it (`make
+antenna-case` shows it failing on a bad input, in `make test`). It stands in
+where the signoff command's antenna check cannot see inside a macro. The
+latest layout, R18, is not signed off (`runs/route-13.rst`): the kit's deck on
+strips at the pin edges finds none of the DRC faults of F18 (D18f), but the
+signoff command's timing run on it (F19t) misses setup by 0.106 ns on lane
+1's filter step register, the floorplan check fails on 17 diodes that
+`repair_antennas` put into the halos, and the full signoff run was not run on
+it. Release 1.5 (07f4e0b) stays the released design, and its layout has the
+antenna faults above.
 
 ## Targets and results
 
