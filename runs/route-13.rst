@@ -184,6 +184,14 @@ keep-outs were not listed.
 L19, ``signoff run --only lvs`` with its own output folder: LVS passed, 25 of
 25 items, 1979 s.
 
+A18f, ``make antenna-gds`` on R18's final GDS: ANTENNA PASS, 2 gates from 200
+to 220 (two gates of one cell at (1530.6, 1722.5) um, 202.3 on Metal3), none
+over 220, no other rule.
+
+.. code-block:: text
+
+   ANTENNA: 2 gates at or over 200 in metal, 0 over 220 or failing another rule, 2 standing from 200 to 220; 0 items of other rules (vias limit 20)
+
 O18, the own checks on R18 with F19t's parasitics (each run as ``make
 own-checks`` runs it, with ``SIGNOFF_DIR`` at F19t's folder): scan-sim,
 bist-sim, scan-chains, clock-report, hold-buffers, shift-ir, tm2-spacing,
@@ -207,6 +215,6 @@ cause:
 - The floorplan check: ``repair_antennas`` diodes in the halos. They need to
   be legalized out of the halos after each antenna loop, or the check must
   learn which of them protect an SRAM pin.
-- The full signoff run (DRC over the whole GDS, LVS, power, IR, the function
-  checks) on R18, and the own checks other than the floorplan check and the
-  antenna count, were not run in this job.
+- The full signoff run on R18 (DRC over the whole GDS, power, IR, the
+  function checks, the record) was not run in this job; DRC was judged only
+  on the pin-edge strips (D18f).

@@ -751,3 +751,13 @@ tree; F1 is the signoff command's own run with extracted parasitics.
      - floorplan check failed (17 cells in keep-outs); the other 9 passed
      -
      - ``route-13.rst``
+   * - A18f
+     - 12b3afc
+     - ``make antenna-gds`` on R18's final GDS (4 threads)
+     - 2 gates from 200 to 220 (202.3 on Metal3), none over
+     -
+     -
+     -
+     -
+     -
+     - ``route-13.rst``

@@ -318,7 +318,7 @@ signoff` after F17) on R16 with F17's parasitics.
 | Die | 2772 um square, as frozen | 2772 um square, core 2030 um | own |
 | Signal layers | Metal1 to Metal5 | every signal and clock wire | own (floorplan check) |
 | Router violations, antennas | 0 | 0, 0 | R16, F17 |
-| Antenna ratio on the GDS, macros counted | 200 (220 may stand under this count) | not measured on R16; after the change (not released): R17 final GDS 202.3 at most, none over 220 | A17f |
+| Antenna ratio on the GDS, macros counted | 200 (220 may stand under this count) | not measured on R16; after the change (not released): R18 final GDS 202.3 at most, none over 220 | A18f |
 | LVS | clean | clean | F17 |
 | DRC and density | clean | clean | F17 |
 
