@@ -276,9 +276,10 @@ ratios on the GDS, each driver or diode from the metal that joins it (`make
 antenna-case` shows it failing on a bad input, in `make test`). It stands in
 where the signoff command's antenna check cannot see inside a macro. The
 latest layout, R18, is not signed off (`runs/route-13.rst`): the kit's deck on
-strips at the pin edges finds none of the DRC faults of F18 (D18f), but the
-signoff command's timing run on it (F19t) misses setup by 0.106 ns on lane
-1's filter step register, the floorplan check fails on 17 diodes that
+strips at the pin edges finds none of the DRC faults of F18 (D18f), LVS
+passes (L19) and the strict antenna count passes at 202.3 at most (A18f), but
+the signoff command's timing run on it (F19t) misses setup by 0.106 ns on
+lane 1's filter step register, the floorplan check fails on 17 diodes that
 `repair_antennas` put into the halos, and the full signoff run was not run on
 it. Release 1.5 (07f4e0b) stays the released design, and its layout has the
 antenna faults above.
